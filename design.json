@@ -1,0 +1,39 @@
+{
+  "top": "prx",
+  "files": [
+    "rtl/prx_clock_gate.sv",
+    "rtl/prx_sync.sv",
+    "rtl/prx_reset_sync.sv",
+    "rtl/prx_sram_128x64.sv",
+    "rtl/prx_src.sv",
+    "rtl/prx_own.sv",
+    "rtl/prx_hub.sv",
+    "rtl/prx_xbar.sv",
+    "rtl/prx_rob.sv",
+    "rtl/prx_window.sv",
+    "rtl/prx_regs.sv",
+    "rtl/prx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "gclk", "period_ns": 0.741, "target_ns": 0.741},
+    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "grst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "prx_tb",
+    "files": ["tb/prx_model.sv", "tb/prx_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/prx_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/prx.cfg", "sdc": ["constraints/prx_func.sdc"]},
+  "goal": {"figure": "bench_primitives_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
