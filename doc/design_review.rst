@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+throughput, limits and errors, mode changes, and budgets for area, pins and
+timing. Each row below is a fault that a failing case showed, with the change
+made and the test or run that covers it. Bench runs are named by their
+``+test=`` argument, as listed in the testbench guide.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - medium
+     - A queue entry stays busy for about nine cycles after its last grant.
+       With four entries a source idles after two quick grants, and a cycle
+       model gave 2.15 primitives per cycle with tokens dealt in order, short
+       of 2.2.
+     - Six-entry source queue and hub control queue. Ownership starts in the
+       cycle in which the header is registered.
+     - ``workload`` prints ``FIGURE primitives_per_cycle`` and fails below
+       2.2. ``inorder`` reports the in-order figure without a bound.
+   * - DR-2
+     - high
+     - The window limit taken as the unsigned minimum of the drain pointers.
+       With raster 0 stalled at 0xFFF0 and the others at 0x0008 the limit is
+       0x0088, so token 0x0070 is admitted into raster 0's undrained slot 112.
+     - Oldest pointer by serial-number comparison (a is older than b when
+       (b - a) mod 2^16 is below 2^15).
+     - ``wrap`` (one raster stalled on credits at 0xFFF0 while the others
+       cross zero). Message model with a small token space, which fails with
+       the unsigned minimum.
+   * - DR-3
+     - medium
+     - ``grst_n`` falls while ``src_ready`` (a synchronously reset flop) is
+       still 1, so the engine takes its beat as accepted and the block drops
+       it. The next header then has no attributes and its token never
+       reaches a raster. Credit counters reload while the raster still holds
+       beats.
+     - ``src_ready``, ``ras_valid`` and ``reg_ack`` are forced low by the
+       asynchronously asserted reset. ``grst_n`` is shared with the engines'
+       port logic (integration requirement).
+     - ``grst`` (reset in mid-traffic, with a beat, a credit and a register
+       access in the first cycle after it).
+   * - DR-4
+     - medium
+     - The kit's macro model is single-port with other pin names and ORs
+       writes. In shift all gates are open and shifting flops drive random
+       enables and addresses, about 110 same-word collisions per scan load.
+     - Own 1R1W model with the Liberty pin names and a same-word error.
+       ``prx_sram_128x64`` holds both enables low while ``scan_en`` is 1.
+     - Every bench run with the model's error on. Scan shift simulation
+       through all 16 chains (layout flow, not yet run).
+   * - DR-5
+     - high
+     - Every register resets synchronously, but a slot-state bank behind a
+       closed clock gate sees no clock during reset. After ``grst_n`` the
+       drain finds a slot still ready and sends a primitive from before the
+       reset.
+     - ``prx_clock_gate`` ORs its domain's reset into the enable.
+     - ``grst`` (reset while slots are marked and gates closed). Gate-level
+       runs from random start states (sign-off ``gatesim``, not yet run).
+   * - DR-6
+     - medium
+     - A second copy of token 100, admitted after the first has drained,
+       writes slot 100. At token 228 the other rasters skip it and raster 2
+       delivers token 100 again.
+     - The hub keeps an admitted-slot map for the window. A token already
+       admitted, or behind the window, is dropped and sets a sticky error
+       bit.
+     - ``tokens`` (duplicate and stale tokens, with the drop and the error
+       bits checked). Message model, which fails without the map.
+   * - DR-7
+     - high
+     - ROB band of 80 um: 24 macros (6,741 um2) and about 5,300 um2 of ROB
+       logic in 14,240 um2 is 83 to 85% full against 58%, before about 1,900
+       hold buffers on the macro inputs.
+     - The ROBs take the whole south arm. Macros sit near the south edge and
+       ROB logic above them. The hub moves into the west arm at the inner
+       corner.
+     - Per-region density at the first placement, in the floorplan run
+       record.
+   * - DR-8
+     - medium
+     - Source pins only above the south-west corner give each source 16.6 um
+       of edge and 582 um2 of strip, 69 to 87% full.
+     - Sources spread over the whole west edge, about 27 um each.
+     - Per-region density at the first placement.
+   * - DR-9
+     - medium
+     - M5 and M7 are vertical, so over the macros only M6 runs east. About 956
+       eastbound nets at the cut between ROB 3 and ROB 4 use 67 to 92% of the
+       free M6 tracks.
+     - Layer directions stated. Buses to rasters 4 to 7 run east above the
+       macros on M4 and M6.
+     - Global-route congestion at that cut, in the first routing record (not
+       yet run).
+
+Findings of the second review
+-----------------------------
+
+These cases were found by reading the plan after the first review. Each held
+for the plan, and the specification and design were changed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-10
+     - high
+     - After reset the block is disabled but ``src_ready`` follows free queue
+       entries, so each engine sends six primitives. Their masks are computed
+       from the reset map, and software then writes the map and enables. Up
+       to 48 primitives go to the wrong rasters. A later map change has the
+       same fault, because an empty window does not mean empty source queues.
+     - While ``ENABLE`` is 0 the source ports take no new primitive (from the
+       next primitive boundary) and what was taken drains. ``STATUS.IDLE``
+       covers queues, ownership stages, crossbar and windows. Map,
+       ``BASE_TOKEN`` and ``RAS_CREDITS`` writes take effect only while
+       disabled and idle, else they are dropped with ``CONFIG_BUSY``.
+     - ``disable`` (disable in mid-traffic, drain, map change, restart) and
+       ``regs`` (configuration writes while enabled).
+   * - DR-11
+     - high
+     - A token 2^15 or more ahead of the oldest pointer counts as behind the
+       window under serial comparison. Source 1 starting at 40,000 while
+       source 0 is at 0 has its token dropped as late, and every raster then
+       stops at 40,000 for good.
+     - A token is late only when it is 1 to 128 behind the oldest pointer.
+       Every other token outside the window waits.
+     - ``tokens`` (a token far ahead waits and is then delivered). Message
+       model.
+   * - DR-12
+     - high
+     - Two sources present the same token in one cycle. Neither is admitted
+       yet, so both pass the duplicate check. The owner of one copy gets a
+       skip mark from the other, retires the slot, and later delivers the
+       stale data when its pointer reaches the slot again, 128 tokens on.
+     - Tokens reaching admission in one cycle are compared with each other.
+       The lowest-numbered source's copy is admitted, and the others are
+       dropped with ``DUP_TOKEN``.
+     - ``tokens`` (same token from two sources in one cycle). Message model.
+   * - DR-13
+     - medium
+     - A read's response data and acknowledge are in the ``gclk`` domain and
+       reset synchronously. A ``gclk`` reset after the acknowledge has
+       entered the ``rclk`` synchronizer clears the data, and the port
+       returns 0 for ``WINDOW_SIZE``, a value that the register never held.
+     - The response data register and the acknowledge flop of the ``gclk``
+       side are kept out of the reset. A response already crossing completes
+       with its data from before the reset.
+     - ``grst_read`` (a read of ``WINDOW_SIZE`` with ``grst_n`` pulsed while
+       its acknowledge crosses).
+
+Cases that hold
+---------------
+
+The review also worked these cases through and found the plan sound:
+multicast collisions and back-to-back grants, an owner raster congested while
+the others run ahead, a same-word SRAM read and write in functional mode,
+``WINDOW_SIZE`` at 1 and 128, credits exhausted and returned, primitives with
+no owner or eight, the drain-pointer budget (5 of 7 edges), pin counts on
+every edge, the long paths at 741 ps, and the head-of-line figure of about
+2.47 with its bubble sensitivities.

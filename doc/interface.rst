@@ -1,0 +1,456 @@
+Sagamore-PRX interface
+======================
+
+Sagamore-PRX (top module ``prx``) takes primitives from eight geometry engines
+and delivers each one to the raster engines that own its screen tiles, in API
+order at every raster. This page gives what you see at the ports and in the
+registers. It is the reference for the testbench and for the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``gclk``
+     - in
+     - Main clock, 741 ps. Every port but the register port is timed on it.
+   * - ``grst_n``
+     - in
+     - Reset of the ``gclk`` domain, active low. Asserted asynchronously,
+       released inside through a two-flop synchronizer.
+   * - ``rclk``
+     - in
+     - Register port clock, 10 ns, asynchronous to ``gclk``.
+   * - ``rrst_n``
+     - in
+     - Reset of the ``rclk`` domain, active low, asserted asynchronously and
+       released through a two-flop synchronizer.
+
+Both resets must be asserted together at power-up. ``grst_n`` must be held for
+at least four ``gclk`` cycles and ``rrst_n`` for at least four ``rclk``
+cycles.
+
+Source ports
+------------
+
+There are eight source ports, ``s`` = 0 to 7, one for each geometry engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``src{s}_valid``
+     - in
+     - A beat is offered.
+   * - ``src{s}_ready``
+     - out
+     - The port takes the beat. A beat transfers on a ``gclk`` edge at which
+       both are 1. Registered, and forced to 0 while ``grst_n`` is asserted.
+   * - ``src{s}_data[127:0]``
+     - in
+     - Beat data.
+   * - ``src{s}_side[31:0]``
+     - in
+     - Beat sideband.
+
+A primitive is two beats, the attribute beat and then the header beat. The
+port counts beats: the first beat after reset is an attribute beat and the
+beats alternate after that. ``side[31]`` must be 0 on the attribute beat and 1
+on the header beat, but the port does not check it.
+
+.. list-table:: Beat format
+   :header-rows: 1
+
+   * - Beat
+     - ``data[127:0]``
+     - ``side[31:0]``
+   * - 0, attributes
+     - attributes
+     - ``{1'b0, 7'b0, draw_state[7:0], token[15:0]}``
+   * - 1, header
+     - ``{64'b0, header[63:0]}``
+     - ``{1'b1, 7'b0, draw_state[7:0], token[15:0]}``
+
+.. list-table:: Header fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``x0``
+     - First tile column, inclusive
+   * - 19:10
+     - ``x1``
+     - Last tile column, inclusive
+   * - 29:20
+     - ``y0``
+     - First tile row, inclusive
+   * - 39:30
+     - ``y1``
+     - Last tile row, inclusive
+   * - 55:40
+     - ``token``
+     - API sequence token
+   * - 63:56
+     - ``draw_state``
+     - Draw state
+
+The port uses the token and draw state of the header beat. The sideband of the
+source beats is not stored, because the raster port rebuilds it from the
+header.
+
+Tokens are 16 bits and wrap from 0xFFFF to 0. Across all sources the tokens
+must be consecutive, and within one source they must increase. A source may
+send a token that lies far ahead of the window, and it then waits (see
+Admission).
+
+The sources share ``grst_n`` with this block, so no half primitive survives a
+reset on either side.
+
+Raster ports
+------------
+
+There are eight raster ports, ``r`` = 0 to 7, one for each raster engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ras{r}_valid``
+     - out
+     - A beat is delivered in this cycle. Registered, and forced to 0 while
+       ``grst_n`` is asserted.
+   * - ``ras{r}_data[127:0]``
+     - out
+     - Beat data, in the source beat format.
+   * - ``ras{r}_side[31:0]``
+     - out
+     - Beat sideband, rebuilt from the stored header in the source format.
+   * - ``ras{r}_credit``
+     - in
+     - One pulse (one cycle at 1) for each beat that the raster frees.
+
+Each primitive goes out as beat 0 and then beat 1 in two consecutive cycles.
+The raster must accept every beat. The port keeps a count of outstanding beats
+(sent and not yet credited), resets it to 0, and starts a primitive only when
+at least two more beats fit under ``RAS_CREDITS``. Credit pulses received
+while ``grst_n`` is asserted are ignored. The raster engine shares ``grst_n``
+and so forgets its own buffer at the same time.
+
+Every raster sees every token in order. A raster that owns the primitive gets
+its two beats. A raster that does not own it gets nothing for it, and its
+drain pointer steps over the token.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request. Held at 1, with ``reg_write``, ``reg_addr`` and
+       ``reg_wdata`` stable, until ``reg_ack`` is 1.
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[11:0]``
+     - in
+     - Byte address. Bits 1:0 are ignored.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - One ``rclk`` cycle at 1 when the access has completed. Registered, and
+       forced to 0 while ``rrst_n`` is asserted.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid in the cycle in which ``reg_ack`` is 1. Reads 0 for a
+       write.
+
+All ports are timed on ``rclk``. An access starts on the first ``rclk`` edge
+at which ``reg_req`` is 1 while the port is free. The port ignores
+``reg_req`` from then until the cycle after ``reg_ack``. In that cycle the
+requester can keep ``reg_req`` at 1 for a new access or drop it. The access is
+carried out on ``gclk``, so ``reg_ack`` comes a few ``rclk`` cycles later
+(typically three to five). A write has taken effect in the ``gclk`` domain
+when ``reg_ack`` is 1. A read returns the value that the register held at one
+``gclk`` edge between the request and the acknowledge.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Must be 0 in functional operation.
+   * - ``test_mode``
+     - in
+     - Test mode. Must be 0 in functional operation.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs.
+
+In functional operation both enables are 0 and ``scan_in`` is not used.
+While ``scan_en`` is 1 every SRAM read and write enable is held at 0.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read 0 and ignore writes. An address
+that is not listed reads 0 and ignores writes, and its access is acknowledged
+as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0
+     - Bit 0 ``ENABLE``. While it is 0 the source ports take no new
+       primitive.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 1
+     - Bit 0 ``IDLE``: no primitive is anywhere in the block.
+   * - 0x008
+     - ``WINDOW_SIZE``
+     - RW
+     - 128
+     - Bits 7:0, the window size ``W``, 1 to 128.
+   * - 0x00C
+     - ``BASE_TOKEN``
+     - RW, configuration
+     - 0
+     - Bits 15:0, the token at which every drain pointer starts.
+   * - 0x010
+     - ``RAS_CREDITS``
+     - RW, configuration
+     - 8
+     - Bits 5:0, beats that each raster can hold, 2 to 63.
+   * - 0x014
+     - ``ERROR``
+     - RW1C
+     - 0
+     - Sticky error bits (see below). Writing 1 clears a bit.
+   * - 0x018
+     - ``MAP_PERIOD``
+     - RO
+     - 16
+     - Bits 4:0, the interleave-map period in tiles per side.
+   * - 0x020 + 4r
+     - ``DRAIN_PTR{r}``
+     - RO
+     - 0
+     - Bits 15:0, raster r's drain pointer: the next token that it will
+       deliver or skip.
+   * - 0x100 + 4w
+     - ``MAP{w}``
+     - RW, configuration
+     - see below
+     - Interleave-map entries 8w to 8w+7. Entry ``8w+e`` is in bits
+       ``4e+2:4e``, and bit ``4e+3`` reads 0.
+
+.. list-table:: ``ERROR`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Set when
+   * - 0
+     - ``DUP_TOKEN``
+     - A primitive was dropped as a duplicate.
+   * - 1
+     - ``LATE_TOKEN``
+     - A primitive was dropped because its token lies behind the window.
+   * - 2
+     - ``CONFIG_BUSY``
+     - A configuration write was dropped because the block was enabled or not
+       idle.
+   * - 3
+     - ``BAD_VALUE``
+     - A write to ``WINDOW_SIZE`` or ``RAS_CREDITS`` was dropped because its
+       value is out of range.
+   * - 15:8
+     - ``DROP_SOURCE``
+     - Bit ``8+s`` is set when a primitive of source s was dropped.
+
+When an error event and a clearing write meet in one cycle, the bit stays set.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+``MAP{w}``, ``BASE_TOKEN`` and ``RAS_CREDITS`` are configuration registers. A
+write to one takes effect only while ``ENABLE`` is 0 and ``STATUS.IDLE`` is 1.
+Otherwise the write is dropped, acknowledged as usual, and sets
+``ERROR.CONFIG_BUSY``. This keeps every primitive in flight on the map that it
+was checked against, and every drain pointer on the token stream that it is
+following. A write to ``BASE_TOKEN`` that takes effect loads every drain
+pointer with the new value.
+
+``WINDOW_SIZE`` and ``CONTROL`` may be written at any time. A new window size
+applies to tokens admitted from a few cycles after the write. Tokens that were
+admitted under a larger window stay admitted.
+
+Interleave map
+~~~~~~~~~~~~~~
+
+The map has ``MAP_PERIOD`` x ``MAP_PERIOD`` entries (P = ``MAP_PERIOD``). Tile
+(x, y) belongs to the raster in entry ``(y mod P) * P + (x mod P)``. At P = 16
+the map fills ``MAP0`` to ``MAP31``; at P = 8, ``MAP0`` to ``MAP7``; at P = 4,
+``MAP0`` and ``MAP1``. Map addresses beyond the last word read 0 and ignore
+writes. The reset value of the entry for tile (x, y) is
+``(x mod 4) + 4 * (y mod 2)``.
+
+Operation
+---------
+
+Start-up
+~~~~~~~~
+
+After reset ``ENABLE`` is 0, so every ``src{s}_ready`` stays at 0. You program
+the map, ``BASE_TOKEN``, ``RAS_CREDITS`` and ``WINDOW_SIZE``, and then set
+``ENABLE``. The first token sent must be ``BASE_TOKEN``, or follow it within
+the window.
+
+Ownership
+~~~~~~~~~
+
+A primitive's bounding box covers the tiles x0 to x1 and y0 to y1. Its
+destination mask has bit r set when at least one covered tile belongs to
+raster r. A box with x0 > x1 or y0 > y1 covers no tile, so its mask is 0 and
+every raster skips it. A mask can have any number of bits from 0 to 8.
+
+Admission
+~~~~~~~~~
+
+Each source's primitives are admitted in the order in which they arrived. Let
+o be the oldest drain pointer (the serial-number minimum of the eight drain
+pointers: a is older than b when (b - a) mod 2^16 is below 2^15) and W the
+window size. For the token t of the primitive at the head of a source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - (t - o) mod 2^16 < W, and t not admitted yet
+     - Admitted
+   * - (t - o) mod 2^16 < W, and t admitted already
+     - Dropped, ``DUP_TOKEN``
+   * - (o - t) mod 2^16 from 1 to 128
+     - Dropped, ``LATE_TOKEN``
+   * - any other t
+     - Waits at the head of its source
+
+When several sources present the same token for admission in one cycle, the
+copy of the lowest-numbered source is admitted and every other copy is dropped
+with ``DUP_TOKEN``. A dropped primitive leaves its source's queue, and no
+raster gets data or a skip mark for it. A token that nobody admits stops every
+raster at that token, so a dropped token that was the only copy stops the
+block until ``grst_n``.
+
+Because the hub sees each drain pointer a few cycles late, o can be behind
+the true oldest pointer. The window then looks smaller, and admission only
+waits longer.
+
+Delivery
+~~~~~~~~
+
+Each raster delivers tokens in order, starting at ``BASE_TOKEN``. Its drain
+pointer advances over up to eight skipped tokens in one cycle, and over a
+token that it owns when the primitive's two beats have arrived and it has
+credit for two beats. The drain pointer reaches the admission check within 7
+``gclk`` cycles of the edge that advances it.
+
+Throughput
+~~~~~~~~~~
+
+Every source and raster port can move one beat in each cycle. With
+single-owner primitives spread uniformly over the rasters, each source sending
+in every cycle and credits returned at once, the block sustains at least 2.2
+primitives per cycle.
+
+Resets in operation
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``grst_n`` asserted
+     - ``src{s}_ready`` and ``ras{r}_valid`` fall at once. Every primitive in
+       flight is dropped, every register of the ``gclk`` domain returns to its
+       reset value (``ENABLE`` 0, ``BASE_TOKEN`` 0, map and window size at
+       reset), and every drain pointer returns to 0. The register port holds
+       off the acknowledge of any access until the reset has ended, and then
+       completes it.
+   * - A read already crossing back to ``rclk`` when ``grst_n`` is asserted
+     - Completes with the value read before the reset.
+   * - A write already carried out when ``grst_n`` is asserted
+     - Is acknowledged. The reset then sets the register to its reset value.
+   * - ``rrst_n`` asserted
+     - ``reg_ack`` falls at once and the access in progress is abandoned. An
+       abandoned write either takes full effect or none. Read the register
+       back to find out which.
+   * - First access after ``rrst_n`` ends
+     - Accepted in the first cycle. Its acknowledge comes after any abandoned
+       access has finished in the ``gclk`` domain.
+   * - First cycle after ``grst_n`` ends
+     - No source beat is taken, because ``ENABLE`` is 0. A credit pulse in
+       that cycle counts. A register access completes normally.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Configuration write while enabled or busy
+     - Dropped, ``ERROR.CONFIG_BUSY``
+   * - ``WINDOW_SIZE`` write during traffic
+     - Applies to later admissions
+   * - ``CONTROL.ENABLE`` cleared during traffic
+     - Each source port stops after the primitive that it is taking, and the
+       rest drains
+   * - Two sources with the same token in one cycle
+     - Lowest source admitted, others dropped with ``DUP_TOKEN``
+   * - Two rasters granting the same source in one cycle
+     - One beat transfer serves both
+   * - Several sources requesting one raster
+     - Round robin among the requesting sources
+   * - Error event and ``ERROR`` clear in one cycle
+     - The bit stays set
+   * - Credit pulse and a new primitive start in one cycle
+     - Both count

@@ -1,0 +1,308 @@
+Sagamore-PRX specification
+==========================
+
+Sagamore-PRX is the desktop GPU's screen-space primitive redistribution
+crossbar. It takes primitives from eight geometry engines and delivers each
+one to the raster engines that own its screen tiles, in API order at every
+raster. It is one flat level, ``prx``, on ASAP7, clocked by ``gclk`` at 741 ps
+(1.35 GHz) at the slow corner. The ports and registers are specified in the
+interface guide. This page gives the design behind them: units, pipeline,
+memories, clocks, floorplan, power and the timing budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Function
+   * - ``prx_src``
+     - 8
+     - Ingress registers at the pins, primitive assembly, six-entry primitive
+       queue, beat driver toward the crossbar
+   * - ``prx_own``
+     - 1
+     - Interleave map in flops, per-source ownership cones giving an 8-bit
+       destination mask
+   * - ``prx_hub``
+     - 1
+     - Per-source control queues, window and duplicate check, eight
+       round-robin allocators, skip-mark broadcast
+   * - ``prx_xbar``
+     - 1
+     - Eight 8:1 beat multiplexers with registered outputs
+   * - ``prx_rob``
+     - 8
+     - Slot state, skip marking, SRAM writes, in-order drain, credit-based
+       raster port
+   * - ``prx_window``
+     - 1
+     - Collects the eight drain pointers and forms the window for the hub
+   * - ``prx_regs``
+     - 1
+     - Register port on ``rclk``, handshake crossing to ``gclk``, control and
+       status registers
+   * - Wrappers
+     -
+     - ``prx_sram_128x64``, ``prx_clock_gate``, ``prx_sync``,
+       ``prx_reset_sync``
+
+The interleave-map period ``MAP_PERIOD`` (4, 8 or 16 tiles per side) is the
+sizing parameter. It changes only ``prx_own`` and the map registers, and
+throughput does not depend on it. Its value is set from the measured cell
+count so that the placed design comes nearest 85,000 instances (see Size).
+
+Primitive path
+--------------
+
+1. ``prx_src`` registers every input beat at the pins. When the header beat
+   is registered, the primitive enters the source queue, and its bounding box
+   and token go to ``prx_own`` in the same cycle.
+2. ``prx_own`` forms a coverage mask of ``MAP_PERIOD`` bits on each axis,
+   then ORs, for each raster, the tiles that are both covered and owned by it.
+   It takes two stages and returns an 8-bit mask to the hub.
+3. ``prx_hub`` keeps a control queue of masks and tokens for each source,
+   which mirrors the source queue. The head primitive is admitted when its
+   token lies inside every raster's window and has not been admitted before.
+   On admission the hub sends a skip mark to every raster outside the mask and
+   raises requests at the others.
+4. Each raster's allocator picks one requesting source by round robin. A
+   grant holds the raster and the source for two cycles (beat 0, then beat 1).
+   Rasters that grant the same source in one cycle share one transfer. Grant
+   and pointer update close in one cycle inside the hub.
+5. The grant schedule reaches the source one cycle ahead. The source drives
+   the scheduled beat, and ``prx_xbar`` selects and registers it for each
+   granted raster, with the slot index.
+6. ``prx_rob`` writes beat 0 into the two attribute SRAMs and beat 1 into the
+   header SRAM at slot ``token mod 128``. The slot becomes ready after beat 1.
+7. The drain retires up to eight consecutive skipped slots in a cycle and
+   starts one ready slot when the raster has credit for both beats. It reads
+   the three SRAMs in one cycle and sends beat 0 and then beat 1.
+8. Each drain pointer returns to ``prx_window``, which gives the hub the
+   oldest pointer and the window limit.
+
+The design pages for the front end (source, ownership, hub and crossbar), the
+reorder buffer and the register port give each unit cycle by cycle.
+
+Throughput
+~~~~~~~~~~
+
+A random-destination input-queued crossbar with one primitive in service per
+source saturates at about 2.47 primitives per cycle (head-of-line blocking,
+eight ports, two-beat primitives). One lost cycle per primitive at a source
+brings this to about 2.09, and a drain that retires only two slots per cycle to
+about 1.86. So every source and raster port must start a new primitive every
+second cycle, and the next primitive's mask and admission must be ready before
+the current one finishes. A queue entry is out of service for about nine
+cycles after its last grant, so the source queue and the hub's control queue
+have six entries. The requirement is 2.2 primitives per cycle with
+single-owner primitives spread uniformly, and the testbench's workload run
+measures it.
+
+Window and fixed latencies
+--------------------------
+
+A source may issue token t only while t lies inside every raster's window:
+(t - p) mod 2^16 below ``WINDOW_SIZE`` for each drain pointer p. The hub finds
+the oldest pointer by serial-number comparison, because the pointers straddle
+the wrap from 0xFFFF to 0 once every 65,536 tokens. The interface guide's
+admission table gives the outcome for every token.
+
+The drain pointer reaches the admission decision in five edges, counted from
+the edge that advances it, against an allowed seven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - ``prx_rob`` pointer output register
+   * - 2
+     - Repeater register (placed in the ROB band for rasters 4 to 7)
+   * - 3
+     - ``prx_window`` first minimum stage
+   * - 4
+     - ``prx_window`` limit register
+   * - 5
+     - Hub admission decision register
+
+Memories
+--------
+
+Each reorder buffer has three ``fakeregfile_128x64`` macros (1R1W, 128 words
+of 64 bits, 8.36 x 33.6 um, pins on one long edge on M4): ``u_attr_lo``,
+``u_attr_hi`` and ``u_header``. A slot stores 192 bits. They are used only
+through ``prx_sram_128x64``, which holds both enables low while ``scan_en``
+is 1. The kit ships only a typical Liberty view, so the macros are timed with
+a 10% derate and every figure that rests on them is an estimate. In functional
+mode a read and a write of the same slot in one cycle cannot happen, because a
+slot is written only after every raster has drained its previous token and the
+hub has seen it. The project's model of the macro stops a simulation on such a
+collision.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Uncertainty (setup, hold)
+   * - ``gclk``
+     - 741 ps
+     - 10 ns
+     - 22 ps, 8 ps
+   * - ``rclk``
+     - 10 ns, asynchronous to ``gclk``
+     - 10 ns
+     - 300 ps, 8 ps
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``prx_reset_sync``. Every other register resets
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+``prx_clock_gate`` ORs its domain's reset into the enable, so a synchronous
+reset reaches every gated register. ``src{s}_ready``, ``ras{r}_valid`` and
+``reg_ack`` are forced low by the asynchronously asserted reset of their
+domain. ``grst_n`` is shared with the port logic of the geometry and raster
+engines (see Integration).
+
+The only crossing is the register port's four-phase handshake between
+``rclk`` and ``gclk``. Address, data and response are held stable in
+registers while the request or acknowledge level crosses through a two-flop
+synchronizer.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` and ``test_mode`` are 1, and every clock gate is open. Scan is
+full, in 16 chains balanced within 10%, stitched by location after the first
+global placement. A chain that crosses between the clock domains does so
+through a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a bounding square of side S with its north-east quadrant
+removed. The quadrant is kept for the front end's primitive distributor. S
+follows from 58% utilization of the L-shaped core (standard cells, taps and
+macros). The plan's estimate, about 14,600 um2 of cells and 6,740 um2 of
+macros, gives about 220 um. The figure measured at the first synthesis is in
+the run records, and S is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - Source strip
+     - West edge, about 35 um wide, full height
+     - ``prx_src`` 0 to 7 in pin order, each over its 27 um of edge
+   * - Ownership block
+     - West arm, east of the strip, north of the hub
+     - ``prx_own`` with the map in its middle
+   * - Hub
+     - West arm at the inner corner, just north of the south arm
+     - ``prx_hub``, ``prx_xbar``, ``prx_window``
+   * - ROB band
+     - The south arm, east of the source strip
+     - ``prx_rob`` r in a slice above raster r's pins. Its two attribute
+       macros sit near the south edge face to face across a pin channel, with
+       the header macro above them and the ROB logic above the macros.
+   * - Register block
+     - Along the notch's east-facing edge
+     - ``prx_regs``
+
+Source pins span the west edge (source 0 at the north). Raster pins span the
+south edge east of the source strip (raster 0 at the west). The register
+port, clocks and resets are on the notch's east-facing edge, with ``gclk`` at
+its south end. Test pins are on the north edge of the west arm.
+
+Metal directions alternate from M1 vertical, so M4 and M6 are horizontal and
+M5 and M7 vertical. The macros block M1 to M4, so over them only M6 runs east.
+Crossbar outputs to rasters 4 to 7 therefore run east above the macros on M4
+and M6. Signals use M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh,
+with the block's supply pins on M9. Static IR drop must stay at or below 3% on
+each rail. It is analysed with 1.5 mW for each macro and the grid fed at
+points on the M9 straps at a 40 um pitch, as the parent level will feed it.
+
+Timing
+------
+
+Setup is closed at SS (0.63 V, 100 C) with 5% on-chip variation and 22 ps of
+uncertainty, and hold at FF. LVT is the base, and SLVT is held to 35% of
+instances. The longest paths are expected in the ownership cones, the drain
+look-ahead, the allocators and the crossbar traversal from the west strip to
+the hub. Each crosses at most about 150 um of wire in one cycle.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - Source ports
+     - 370 ps in, 370 ps out (ready)
+   * - Raster data
+     - 333 ps out
+   * - Raster credits
+     - 333 ps in
+   * - Register port
+     - 4.0 ns in and out, on ``rclk``
+   * - Scan ports (shift)
+     - 2.0 ns in and out
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each implementation stage closes setup with a fixed margin, so that an
+endpoint that meets its stage's margin still meets sign-off. The margin is
+what the later stages are expected to take away from that stage's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - What it covers
+   * - Placement
+     - 60 ps
+     - Clock skew and insertion spread once the tree is built (about 25 ps),
+       route detours against the placement estimate (about 20 ps), and
+       legalization and buffering after repair (about 15 ps)
+   * - Clock tree
+     - 35 ps
+     - Route detours (about 20 ps) and the difference between the global
+       route estimate and extraction (about 15 ps)
+   * - Global route
+     - 15 ps
+     - The difference between the global route estimate and extraction
+
+These figures are the plan's estimates. They are checked against sign-off
+figures in the run records once a routed run exists.
+
+Size
+----
+
+The plan counts about 82,000 synthesized cells, of which about 20,000 are
+flip-flops. Taps, clock buffers and repair add about 15%, which gives about
+85,000 placed instances at ``MAP_PERIOD`` = 16. At 4 the ownership block loses
+about 16,500 cells. The measured counts for each value are in the run records,
+and ``MAP_PERIOD`` takes the value whose placed count comes nearest 85,000.
+
+Integration
+-----------
+
+``grst_n`` must be the reset of the geometry and raster engines' port logic
+too, so that neither side keeps half a primitive or a stale credit across a
+reset. Raster engines return one credit pulse for each beat that they free,
+and their buffer must hold ``RAS_CREDITS`` beats (8 after reset, which covers
+the credit round trip at one beat per cycle). Software programs the map,
+``BASE_TOKEN`` and ``RAS_CREDITS`` while the block is disabled and idle.
