@@ -1,0 +1,14 @@
+# Sagamore-PRX constraints for layout
+
+# Time the functional mode with scan_en and test_mode left free, so that
+# repair also sees the shift paths and fixes their hold.
+set test_inputs_free 1
+source [file join [file dirname [info script]] prx_func.sdc]
+
+# Test inputs
+set_input_delay {*}$gclk_ports -max 370 [get_ports {scan_en test_mode}]
+set_input_delay {*}$gclk_ports -min 0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only between shift and capture, while the
+# tester holds the clocks, so their setup at 741 ps is left out. Hold stays
+# checked.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
