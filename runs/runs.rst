@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the layout flow. Setup slack is at the slow corner,
+and hold slack is the worst of both corners, with ideal clocks until the
+clock tree is built. Area is the design area of standard cells and macros
+after the last stage reached. Overflow and DRC count stay empty until a run
+reaches global and detailed routing. For runs 005 and 006 the DRC count is
+that of a detailed-route probe of the placement, without a clock tree. Each
+run that decided something has a record beside this file.
+
+=====  ==========  =========  ========  ========  =========  ========  =========  =========
+Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count  Area (um2)
+=====  ==========  =========  ========  ========  =========  ========  =========  =========
+001    2026-12-20  placement  46.4      0.0       -9.7                            21,619.8
+002    2026-12-20  placement  33.8      0.0       -9.7                            21,749.3
+003    2026-12-20  placement  38.7      0.0       -10.4                           21,770.9
+004    2026-12-20  placement  -735.8    -281,427  -9.7                            22,140.4
+005    2026-12-20  placement  48.1      0.0       -10.4                 7,125     21,761.1
+006    2026-12-20  placement  26.9      0.0       -10.6                 3,363     21,759.5
+=====  ==========  =========  ========  ========  =========  ========  =========  =========
+
+The records are:
+
+- Run 001, "First placement of the synthesized netlist": the outline is
+  fixed at 217.08 um.
+- Run 002, "Partial blockages at the header macros' pin edges": tried and
+  taken out again.
+- Run 003, "Placement of the second synthesis": the reference for run 002.
+- Run 004, "ROB registers guided into their raster slices": tried and taken
+  out again.
+- Run 006, "Routing probe of the placement": pins stop short of the notch
+  edge, and the macro grid joins only M4 to M5.
+
+Run 005 placed the third synthesis (80,293 instances) and is the reference
+of run 006. In it the scan enable got a buffer tree of 798 leaf nets with
+at most 53 scan flops each, and the routability check foretold 10,106
+violations, close to run 003.
