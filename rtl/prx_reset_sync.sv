@@ -21,7 +21,23 @@ module prx_reset_sync (
     end
   end
 
+  logic test_mode_n;
+
   // Hand the reset to the scan controls in test mode
-  assign rst_n = test_mode ? rst_n_async : sync_q;
+  // The select is built from kit cells because synthesis otherwise merges
+  // the mux into the reset's loads, which leaves the raw reset on thousands
+  // of registers even with test_mode at 0.
+  INVx1_ASAP7_75t_L u_test_mode_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_reset_select (
+    .A1(test_mode),
+    .A2(rst_n_async),
+    .B1(test_mode_n),
+    .B2(sync_q),
+    .Y(rst_n)
+  );
 
 endmodule

@@ -11,5 +11,7 @@
 ../../rtl/prx_reset_sync.sv
 ../../rtl/prx_sram_128x64.sv
 ../../sim/ICGx1_ASAP7_75t_L.sv
+../../sim/INVx1_ASAP7_75t_L.sv
+../../sim/AO22x1_ASAP7_75t_L.sv
 ../../sim/fakeregfile_128x64.sv
 ../../tests/unit/front_flow_tb.sv

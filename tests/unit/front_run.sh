@@ -15,7 +15,7 @@ build() {
   local dir=$1
   shift
   echo "build $dir"
-  if ! verilator "${vflags[@]}" -Mdir "$out/$dir" "$@" > "$out/$dir.build.log" 2>&1; then
+  if ! verilator "${vflags[@]}" -y "$root/sim" -Mdir "$out/$dir" "$@" > "$out/$dir.build.log" 2>&1; then
     echo "FAIL build $dir (see $out/$dir.build.log)"
     exit 1
   fi

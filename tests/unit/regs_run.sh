@@ -20,7 +20,7 @@ build() {
   local dir=$1
   shift
   echo "build $dir"
-  if ! verilator "${vflags[@]}" -Mdir "$out/$dir" "$@" > "$out/$dir.build.log" 2>&1; then
+  if ! verilator "${vflags[@]}" -y "$root/sim" -Mdir "$out/$dir" "$@" > "$out/$dir.build.log" 2>&1; then
     echo "FAIL build $dir (see $out/$dir.build.log)"
     return 1
   fi
@@ -49,7 +49,8 @@ for period in 16 8 4; do
 done
 for module in prx_sync prx_reset_sync; do
   echo "lint $module"
-  verilator --quiet --lint-only -Wall --top-module $module "$root/rtl/$module.sv" || status=1
+  verilator --quiet --lint-only -Wall --top-module $module "$root/rtl/$module.sv" \
+    "$root/sim/INVx1_ASAP7_75t_L.sv" "$root/sim/AO22x1_ASAP7_75t_L.sv" || status=1
 done
 echo "lint prx_clock_gate"
 verilator --quiet --lint-only -Wall --top-module prx_clock_gate "$root/rtl/prx_clock_gate.sv" \
@@ -59,7 +60,7 @@ verilator --quiet --lint-only -Wall --top-module prx_clock_gate "$root/rtl/prx_c
 rm -f "$out"/*.coverage.*.dat
 build wrappers --top-module regs_wrappers_tb "$root/tests/unit/regs_wrappers_tb.sv" \
   "$root/rtl/prx_sync.sv" "$root/rtl/prx_reset_sync.sv" "$root/rtl/prx_clock_gate.sv" \
-  "$root/sim/ICGx1_ASAP7_75t_L.sv" || exit 1
+  "$root/sim/ICGx1_ASAP7_75t_L.sv" "$root/sim/INVx1_ASAP7_75t_L.sv" "$root/sim/AO22x1_ASAP7_75t_L.sv" || exit 1
 run wrappers regs_wrappers_tb +seed=1 +verilator+coverage+file+"$out/wrappers.coverage.1.dat"
 
 # Register port at each map period, with coverage at 16
