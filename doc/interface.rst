@@ -264,7 +264,7 @@ as usual.
    * - 0x018
      - ``MAP_PERIOD``
      - RO
-     - 16
+     - 8
      - Bits 4:0, the interleave-map period in tiles per side.
    * - 0x020 + 4r
      - ``DRAIN_PTR{r}``

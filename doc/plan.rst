@@ -49,8 +49,8 @@ Units
      - ``prx_sram_128x64``, ``prx_clock_gate``, ``prx_sync``,
        ``prx_reset_sync``
 
-The interleave-map period ``MAP_PERIOD`` (4, 8 or 16 tiles per side) is the
-sizing parameter. It changes only ``prx_own`` and the map registers, and
+The interleave-map period ``MAP_PERIOD`` (4, 8 or 16 tiles per side, set to
+8) is the sizing parameter. It changes only ``prx_own`` and the map registers, and
 throughput does not depend on it. Its value is set from the measured cell
 count so that the placed design comes nearest 85,000 instances (see Size).
 
@@ -291,11 +291,12 @@ figures in the run records once a routed run exists.
 Size
 ----
 
-The plan counts about 82,000 synthesized cells, of which about 20,000 are
-flip-flops. Taps, clock buffers and repair add about 15%, which gives about
-85,000 placed instances at ``MAP_PERIOD`` = 16. At 4 the ownership block loses
-about 16,500 cells. The measured counts for each value are in the run records,
-and ``MAP_PERIOD`` takes the value whose placed count comes nearest 85,000.
+The plan counted about 82,000 synthesized cells, of which about 20,000 are
+flip-flops, and about 85,000 placed instances at ``MAP_PERIOD`` = 16. The
+measured counts came out higher, so the period was chosen from placed
+counts. At 16 the placed design has 93,939 instances, at 8 it has 83,295 and
+at 4 it has 79,722. ``MAP_PERIOD`` is 8, the value nearest 85,000 (see the
+sizing record among the run records).
 
 Integration
 -----------

@@ -1,7 +1,7 @@
 // Sagamore-PRX top level
 
 module prx #(
-  parameter int MAP_PERIOD = 16
+  parameter int MAP_PERIOD = 8
 ) (
   // clocks and resets
   input  logic         gclk,

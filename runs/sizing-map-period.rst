@@ -1,0 +1,45 @@
+Sizing the interleave map
+=========================
+
+The interleave-map period ``MAP_PERIOD`` is the design's sizing parameter.
+It was synthesized at 4, 8 and 16 and each netlist was placed with the flow
+of run 006, so that the placed instance count (taps, repair and scan buffers
+in, fill out) could be compared with the plan's 85,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MAP_PERIOD``
+     - Synthesized instances
+     - Flops
+     - Placed instances
+     - Worst setup slack, SS (ps)
+     - Distance from 85,000
+   * - 16
+     - 80,315
+     - 20,794
+     - 93,939
+     - +26.9
+     - +8,939
+   * - 8
+     - 70,274
+     - 20,090
+     - 83,295
+     - +53.3
+     - -1,705
+   * - 4
+     - 67,172
+     - 19,882
+     - 79,722
+     - +26.1
+     - -5,278
+
+The 16 row is run 006 (third synthesis, 80,293 instances, placed with 8
+threads). The 8 and 4 rows placed the netlists of the same synthesis script
+(build folders ``synth-mp8`` and ``synth-mp4``) with 4 threads, in
+``pnr-mp8`` and ``pnr-mp4``. Their RTL was one revision older than run 006's
+in the front end, which moved the count by under 0.3%.
+
+``MAP_PERIOD`` is set to 8, the value whose placed count comes nearest
+85,000. The ownership block then holds 64 map entries, and every figure from
+here on is at 8 unless a record says otherwise.
