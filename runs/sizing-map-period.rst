@@ -43,3 +43,12 @@ in the front end, which moved the count by under 0.3%.
 ``MAP_PERIOD`` is set to 8, the value whose placed count comes nearest
 85,000. The ownership block then holds 64 map entries, and every figure from
 here on is at 8 unless a record says otherwise.
+
+Outline at the chosen period
+----------------------------
+
+The outline was first sized on the synthesis at 16 (217.08 um). At 8 the
+netlist has 11,295.6 um2 of standard cells, 6,741.5 um2 of macros and about
+112 um2 of taps, and 58% of the L-shaped core then needs a side of
+210.04 um, 210.06 um on the row grid. That is above the 208.5 um that the
+macros need in the south arm, so the side is now 210.06 um.
