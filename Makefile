@@ -22,6 +22,30 @@ endef
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 include $(wildcard tools/*.mk)
+-include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Continuous integration
+# The function checks and the layout flow run side by side.
+SIGNOFF ?= signoff
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run signoff/prx.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) ci-early
+	$(MAKE) eqcheck
+
+ci-early:
+	$(SIGNOFF) run signoff/prx.toml -j 4 --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci-early

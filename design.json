@@ -33,7 +33,7 @@
   "model": "tb/prx_model.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/prx.cfg", "sdc": ["constraints/prx_func.sdc"]},
+  "flow": {"config": "flow/pnr.toml", "sdc": ["constraints/prx_func.sdc"]},
   "goal": {"figure": "bench_primitives_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

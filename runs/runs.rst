@@ -18,6 +18,9 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 004    2026-12-20  placement  -735.8    -281,427  -9.7                            22,140.4
 005    2026-12-20  placement  48.1      0.0       -10.4                 7,125     21,761.1
 006    2026-12-20  placement  26.9      0.0       -10.6                 3,363     21,759.5
+007    2026-12-20  grt        -46.7     -62.5     6.4        0                   23,085.6
+008    2026-12-20  drt                                       0         0         23,085.6
+009    2026-12-20  final      27.0      0.0       4.0        0         0         21,637.8
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -31,6 +34,17 @@ The records are:
   out again.
 - Run 006, "Routing probe of the placement": pins stop short of the notch
   edge, and the macro grid joins only M4 to M5.
+- Run 007, "Clock tree and global route": the tree's settings, and a second
+  round of repair at global route.
+- Run 008, "Macro pin access in detailed routing": M4 stubs at the macro
+  pins and a V4 keep-out along their edges.
+- Run 009, "First routed layout": the whole flow at the 210.06 um outline,
+  with fill before detailed routing, and its sign-off.
+
+Runs 007 and 008 continue the placement of run 006. Overflow counts the
+gcell edges over their real capacity (run 007 had 325 over the adjusted
+capacity, all within what the adjustments hold back). Run 008 routed the
+global routes of run 007 in detail and was not timed.
 
 Run 005 placed the third synthesis (80,293 instances) and is the reference
 of run 006. In it the scan enable got a buffer tree of 798 leaf nets with

@@ -1,9 +1,9 @@
 # Sagamore-PRX sign-off configuration
 
-include = "signoff/prx.limits.toml"
+include = ["signoff/prx.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
-# The layout flow writes the DEF and GDS under build/pnr
+# The layout flow writes the final DEF and GDS under build/pnr (make final)
 [files]
 synth = "build/synth/prx.synth.v"
 def = "build/pnr/prx.final.def"
@@ -136,6 +136,11 @@ names = ["ras*_side[24]", "ras*_side[25]", "ras*_side[26]", "ras*_side[27]", "ra
 reason = "bits 30:24 of the beat sideband are 0 in the beat format"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the gclk domain to the rclk domain, added by the scan stitching"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -144,8 +149,7 @@ reason = "scan flops are swapped in and the chains stitched during layout; funct
 
 # Power
 # The grid is fed at points on the M9 straps, 40 um apart along each strap, as
-# the parent's bumps would feed it. The points follow from the outline and the
-# strap positions of the layout, which are not fixed yet, so [power] sources
-# are still to be written; until then the grid is fed over its block pins.
+# the parent's bumps would feed it. The points are in the included feed-point
+# file, which the floorplan writes from its straps.
 [power]
 mode = "func"

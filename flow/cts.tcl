@@ -1,0 +1,58 @@
+# Sagamore-PRX clock tree
+
+# read the placement
+set fragments $::env(PNR_FLOORPLAN_DIR)
+source $fragments/settings.tcl
+set pnr_from_db $::env(PNR_OUT)/place.odb
+source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+set reports $::env(PNR_OUT)/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate clock wires as M5, where the tree is routed. The platform's
+# clock value is M1-like and overstates insertion delay by half.
+set_wire_rc -clock -layer M5
+
+# build both trees in LVT buffers, skew bounded so that the port registers
+# at both ends of the L stay near the mean arrival
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew_tree.rpt
+
+# Read the constraints again now that the tree stands, so that the port
+# delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair setup with the stage margin, then hold
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set_dont_use $tech(dont_use_hold)
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# legalize
+detailed_placement
+check_placement -verbose
+
+# report the tree and the slack at each corner
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/cts_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $reports/cts_hold.rpt
+write_stage_summary $reports/cts_summary.rpt
+write_endpoint_slack $reports/cts_endpoints.tsv $macros_master
+write_clock_arrivals $reports/cts_clock_arrivals.tsv $macros_master
+report_design_area
+
+# save the tree
+write_db $::env(PNR_OUT)/cts.odb
+write_def $::env(PNR_OUT)/cts.def
