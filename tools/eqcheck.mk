@@ -2,7 +2,7 @@
 
 include tools/synth.mk
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
 
 EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).synth.v
 EQ_HINTS ?= $(SYNTH_DIR)/hints
@@ -39,3 +39,6 @@ eqcheck: $(EQ_NETLIST) $(TECH_DIR)/tech.tcl
 	@echo "eqcheck: proving, at most $(EQ_BUDGET_S) s"
 	cd $(EQ_DIR) && eqcheck --config job.yaml; status=$$?; \
 	  echo "eqcheck: exit $$status"; test $$status -eq 0
+
+# Tool-neutral name for the proof
+equivalence: eqcheck

@@ -1,0 +1,129 @@
+# Clock tree, routing and final layout with laypnr, GDS with KLayout, sign-off
+
+ifndef ROUTE_RULES
+ROUTE_RULES := 1
+
+include tools/pnr.mk
+
+.PHONY: cts route-global route eco final picture-final signoff
+
+# Thread counts are pinned, so that runs repeat exactly.
+ROUTE_THREADS := 8
+ROUTE_SIGNOFF_JOBS := 4
+
+ROUTE_KLAYOUT_PYTHON ?= python3
+ROUTE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ROUTE_LYT ?= $(ROUTE_PLATFORM)/KLayout/asap7.lyt
+ROUTE_CELL_GDS ?= $(ROUTE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ROUTE_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The register file macro has no layout in the kit, so it stays an empty cell.
+ROUTE_EMPTY_CELLS ?= fakeregfile_.*
+export PNR_RCX_RULES ?= $(ROUTE_PLATFORM)/rcx_patterns.rules
+
+ROUTE_COMMON := $(PNR_COMMON) $(PNR_DIR)/settings.txt flow/stage_report.tcl flow/macro_pins.tcl tools/layout_queries.tcl
+
+# Run one layout stage and keep its log and wall time.
+# $(1) stage name, $(2) script
+define route_stage
+	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	@echo "$(1): started $$(date -u +%H:%M:%S)"
+	set -o pipefail; start=$$(date +%s); PNR_THREADS=$(ROUTE_THREADS) $(PNR_LAYPNR) -exit $(2) 2>&1 \
+	  | tee $(PNR_DIR)/logs/$(1).log && \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(PNR_DIR)/reports/$(1)_time.rpt
+	@cat $(PNR_DIR)/reports/$(1)_time.rpt
+endef
+
+# Clock tree: both trees, the constraints read again, repair and legalization
+ROUTE_CTS_INPUTS := $(PNR_DIR)/place.odb $(ROUTE_COMMON) flow/cts.tcl flow/clock_report.py
+$(eval $(call stamp,$(PNR_NAME)-cts,$(ROUTE_CTS_INPUTS)))
+$(BUILD)/stamps/$(PNR_NAME)-cts.md5: $(ROUTE_CTS_INPUTS)
+
+$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def $(PNR_DIR)/reports/cts_clock.rpt &: $(BUILD)/stamps/$(PNR_NAME)-cts.md5
+	$(call route_stage,cts,flow/cts.tcl)
+	@cat $(PNR_DIR)/reports/cts_summary.rpt
+	$(PNR_PYTHON) flow/clock_report.py $(PNR_DIR)/reports/cts_clock_arrivals.tsv \
+	  --report $(PNR_DIR)/reports/cts_clock.rpt || echo "cts: port registers outside the window, see cts_clock.rpt"
+
+cts: $(PNR_DIR)/cts.odb
+
+# Global route: layer adjustments, repair, congestion and the ROB 3 to ROB 4 cut
+ROUTE_GRT_INPUTS := $(PNR_DIR)/cts.odb $(ROUTE_COMMON) flow/route_global.tcl flow/cut_report.py
+$(eval $(call stamp,$(PNR_NAME)-route-global,$(ROUTE_GRT_INPUTS)))
+$(BUILD)/stamps/$(PNR_NAME)-route-global.md5: $(ROUTE_GRT_INPUTS)
+
+$(PNR_DIR)/route_global.odb $(PNR_DIR)/route_global.def $(PNR_DIR)/reports/grt_cut_rob3_rob4.rpt &: \
+  $(BUILD)/stamps/$(PNR_NAME)-route-global.md5
+	$(call route_stage,route_global,flow/route_global.tcl)
+	mv $(PNR_DIR)/reports/grt_estimate_slow.spef $(PNR_DIR)/reports/grt_estimate.spef
+	rm -f $(PNR_DIR)/reports/grt_estimate_fast.spef
+	@cat $(PNR_DIR)/reports/grt_summary.rpt
+	$(PNR_PYTHON) flow/cut_report.py --crossings $(PNR_DIR)/reports/grt_cut_rob3_rob4.tsv \
+	  --def $(PNR_DIR)/route_global.def --lef $(TECH_MACRO_LEF) --tracks $(TECH_DIR)/tracks.tcl \
+	  --report $(PNR_DIR)/reports/grt_cut_rob3_rob4.rpt
+
+route-global: $(PNR_DIR)/route_global.odb
+
+# Detailed route on M1 to M7
+ROUTE_DRT_INPUTS := $(PNR_DIR)/route_global.odb $(ROUTE_COMMON) flow/route.tcl
+$(eval $(call stamp,$(PNR_NAME)-route,$(ROUTE_DRT_INPUTS)))
+$(BUILD)/stamps/$(PNR_NAME)-route.md5: $(ROUTE_DRT_INPUTS)
+
+$(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(BUILD)/stamps/$(PNR_NAME)-route.md5
+	$(call route_stage,route,flow/route.tcl)
+	@cat $(PNR_DIR)/reports/route_summary.rpt
+
+route: $(PNR_DIR)/route.odb
+
+# ECO on the routed database: extracted timing, and repair where it misses
+ROUTE_ECO_INPUTS := $(PNR_DIR)/route.odb $(ROUTE_COMMON) flow/eco.tcl
+$(eval $(call stamp,$(PNR_NAME)-eco,$(ROUTE_ECO_INPUTS)))
+$(BUILD)/stamps/$(PNR_NAME)-eco.md5: $(ROUTE_ECO_INPUTS)
+
+$(PNR_DIR)/route_eco.odb &: $(BUILD)/stamps/$(PNR_NAME)-eco.md5
+	$(call route_stage,eco,flow/eco.tcl)
+	@cat $(PNR_DIR)/reports/eco_summary.rpt
+
+eco: $(PNR_DIR)/route_eco.odb
+
+# Final layout: fill, DEF, ODB and netlist, extracted timing, then the GDS
+ROUTE_FINAL_INPUTS := $(PNR_DIR)/route_eco.odb $(ROUTE_COMMON) flow/final.tcl flow/gds.py flow/clock_report.py
+$(eval $(call stamp,$(PNR_NAME)-final,$(ROUTE_FINAL_INPUTS)))
+$(BUILD)/stamps/$(PNR_NAME)-final.md5: $(ROUTE_FINAL_INPUTS)
+
+$(PNR_DIR)/prx.final.odb $(PNR_DIR)/prx.final.def $(PNR_DIR)/prx.final.v $(PNR_DIR)/prx.final.gds &: \
+  $(BUILD)/stamps/$(PNR_NAME)-final.md5
+	$(call route_stage,final,flow/final.tcl)
+	@cat $(PNR_DIR)/reports/final_summary.rpt
+	$(PNR_PYTHON) flow/clock_report.py $(PNR_DIR)/reports/final_clock_arrivals.tsv \
+	  --report $(PNR_DIR)/reports/final_clock.rpt || echo "final: port registers outside the window, see final_clock.rpt"
+	set -o pipefail; $(ROUTE_KLAYOUT_PYTHON) flow/gds.py --def $(PNR_DIR)/prx.final.def --lyt $(ROUTE_LYT) \
+	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEF) --cells $(ROUTE_CELL_GDS) \
+	  --allow-empty '$(ROUTE_EMPTY_CELLS)' --out $(PNR_DIR)/prx.final.gds 2>&1 | tee $(PNR_DIR)/logs/gds.log
+
+final: $(PNR_DIR)/prx.final.gds
+
+# Picture of the routed design, narrower than the placement's, since the
+# wires fill it and the file must stay under 300 KB
+ROUTE_PICTURE_WIDTH := 400
+$(eval $(call stamp,$(PNR_NAME)-picture-final,$(PNR_DIR)/prx.final.def flow/picture.tcl))
+$(BUILD)/stamps/$(PNR_NAME)-picture-final.md5: $(PNR_DIR)/prx.final.def
+
+$(PNR_DIR)/prx_routed.png: $(BUILD)/stamps/$(PNR_NAME)-picture-final.md5
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PNR_PICTURE_DEF=$(abspath $(PNR_DIR))/prx.final.def \
+	  PNR_PICTURE=$(abspath $@) PNR_PICTURE_WIDTH=$(ROUTE_PICTURE_WIDTH) \
+	  $(PNR_OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/logs/picture_final.log
+	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "picture: $@ missing or over 300 KB"; exit 1; }
+
+picture-final: $(PNR_DIR)/prx_routed.png
+
+# Everything from synthesis to GDS, the whole sign-off, then the project's own
+# checks, which run even when sign-off fails
+signoff:
+	$(MAKE) synth
+	$(MAKE) final picture-final
+	@mkdir -p $(PNR_DIR)/logs
+	set -o pipefail; $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
+	  echo $$? > $(PNR_DIR)/logs/signoff.status
+	$(if $(wildcard tools/checks.mk),$(MAKE) checks,@echo "signoff: no project checks defined")
+	@test "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+
+endif
