@@ -45,7 +45,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) ci-early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 ci-early:
 	$(SIGNOFF) run signoff/prx.toml -j 4 --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci-early
