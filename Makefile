@@ -22,7 +22,7 @@ endef
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 include $(wildcard tools/*.mk)
--include model/model.mk
+include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -380,7 +380,15 @@ block until ``grst_n``.
 
 Because the hub sees each drain pointer a few cycles late, o can be behind
 the true oldest pointer. The window then looks smaller, and admission only
-waits longer.
+waits longer. For the same reason a copy of a token that the last raster has
+passed within the last five cycles is still found in the admitted-slot map,
+so it is dropped with ``DUP_TOKEN`` rather than ``LATE_TOKEN``.
+
+A token more than 128 behind the oldest pointer cannot be told apart from
+one far ahead, so it waits at the head of its source, and every primitive
+behind it in that source waits too. Once the window needs one of those
+primitives the block stops until ``grst_n``. A source must never send such a
+token.
 
 Delivery
 ~~~~~~~~
