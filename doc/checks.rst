@@ -1,0 +1,373 @@
+Project checks
+==============
+
+Sagamore-PRX is signed off by the sign-off command, which judges function,
+timing, layout and power from its own configuration. A few targets of the
+specification are not measured there. The project's own scripts cover them,
+and each one runs as a make target. Every script fails when it cannot run (a
+missing file, a line it cannot parse, a crash), and each one was seen to fail
+on a bad input that is kept in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Limit
+   * - ``fourstate``
+     - No control output is unknown after both resets, in four-state
+       simulation of the RTL and of the synthesized and laid-out netlists
+     - None unknown
+   * - ``slvt-share``
+     - Share of SLVT instances in the laid-out design
+     - 35% of instances
+   * - ``scan-shift``
+     - A known pattern shifts through all 16 chains of the laid-out netlist, and
+       no macro is read or written during shift
+     - Every chain, every bit
+   * - ``rc-fit``
+     - Per-layer R and C for M1 to M7 fitted to extraction, and the
+       global-route capacitance estimate against extraction
+     - 95% of nets over 20 um within 10%
+   * - ``stage-margins``
+     - No endpoint that met its stage's setup margin fails at sign-off
+     - None
+   * - ``ir-summary``
+     - Worst static IR drop on each rail, from sign-off's voltage files
+     - 3% of the supply
+
+Running the checks
+------------------
+
+You run one check with its target, for example ``make scan-shift``, or all
+of them with ``make checks``. Each target first runs its bad case, which must
+fail for the expected reason, and then the check on the design. ``make
+checks`` runs every check whose design inputs exist. A check without its
+inputs is listed as not run, with the missing files, and only its bad case
+runs. It ends with a line such as ``checks: 2 passed, 1 failed, 3 not run``,
+and fails on any failed check. With ``CHECKS_STRICT=1`` it also fails on a
+check that did not run, which is how it must run for sign-off.
+
+The checks read what the flow left in ``build`` and never start synthesis or
+layout. Their reports and logs go to ``build/checks``. You can point a check
+at another run with its variable, for example
+``make scan-shift CHECKS_SCAN_DEF=build/pnr/prx.final.def``.
+
+.. list-table:: Inputs
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``CHECKS_SYNTH_NETLIST``
+     - ``build/synth/prx.synth.v``
+     - ``fourstate``
+   * - ``CHECKS_SCAN_DEF``
+     - ``build/pnr/prx.final.def``, else ``route.def``, else ``place.def``
+     - ``fourstate``, ``scan-shift``, ``slvt-share``
+   * - ``CHECKS_SCAN_CHAINS``
+     - ``build/pnr/reports/scan_chains.rpt``
+     - ``scan-shift``
+   * - ``CHECKS_ROUTED_DEF``
+     - ``build/pnr/prx.final.def``, else ``route.def``
+     - ``rc-fit``
+   * - ``CHECKS_GRT_SPEF``
+     - ``build/pnr/reports/grt_estimate.spef``
+     - ``rc-fit``
+   * - ``CHECKS_STAGE_PLACE``, ``_CTS``, ``_GRT``
+     - ``build/pnr/reports/place_endpoints.tsv``, ``cts_endpoints.tsv``,
+       ``grt_endpoints.tsv``
+     - ``stage-margins``
+   * - ``CHECKS_SIGNOFF_DIR``
+     - ``build/signoff/prx``
+     - ``stage-margins``, ``ir-summary``
+   * - ``CHECKS_SIGNOFF_CONFIG``
+     - ``signoff/prx.toml``
+     - ``ir-summary``
+
+Four-state reset
+----------------
+
+The testbench ``tb/fourstate_tb.sv`` instantiates ``prx`` with every input
+driven to a known value. The sources offer beats through the reset, and both
+clocks run (``gclk`` at 741 ps, ``rclk`` at 10 ns). Both resets are asserted
+from time zero. ``rrst_n`` is released after six ``rclk`` cycles and
+``grst_n`` about 4 ns later. While a reset is asserted, ``src{s}_ready``,
+``ras{r}_valid`` and ``reg_ack`` must be 0. After both are released, those
+outputs and ``scan_out`` (with ``scan_en`` at 0) must be known at every
+falling edge for 64 ``gclk`` and 12 ``rclk`` cycles.
+
+The simulator runs it on the RTL with the clock-gate and macro models of
+``sim/``, on the synthesized netlist and on the netlist written from the
+layout's DEF (the routed one where it exists). The netlists use the kit's cell models, which
+``scripts/scan_shift_cells.py`` copies at run time into ``build/checks/cells``
+for the LVT and SLVT flavours. That copy gives flop and latch outputs a delay
+of 20 ps, so that a flop behind a clock gate cannot sample the next value of
+the flop before it in a simulation without delays. Only the laid-out
+netlist has the scan chains on ``scan_out``, because they are stitched after
+the first placement.
+
+The bad input ``tests/cases/checks_fourstate_ack_reset.patch`` takes the
+reset out of the register port's request level in a copy of the RTL.
+``reg_ack`` is then unknown from 92 ns on, and the run fails (``make
+fourstate-bad``).
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` reads the components of a DEF, or the cell
+instances of a netlist, and counts cells whose names end in ``_SL``. Taps,
+fillers and decaps are left out of the base, and macros are kept in it. The
+limit comes from the technology set-up, which takes it from the
+specification (Timing). The bad input ``tests/cases/checks_slvt_over.def``
+has 8 SLVT cells among 20 logic instances and fails at 40.0% (``make
+slvt-share-bad``).
+
+Scan shift
+----------
+
+``make scan-shift`` writes a netlist from the layout's DEF with OpenROAD
+(``scripts/scan_shift_netlist.tcl``) and then takes three steps:
+
+#. ``scripts/scan_shift.py prepare`` traces each chain from ``scan_in[i]``
+   to ``scan_out[i]`` through scan inputs, lockup latches, buffers and
+   inverters. It compares
+   the length, the lockup latches and the first and last flop with the
+   flow's chain report, counts the inversions (every SDFH flop inverts,
+   because it has only QN, and so do the repair inverters on the path), and
+   notes flops whose clock passes a clock gate with a test enable that does
+   not come from ``scan_en``. It then writes the shift testbench.
+#. The simulator runs the testbench with ``scan_en`` and ``test_mode`` at 1,
+   both resets released and both clocks at 10 ns in phase. A different
+   pseudo-random bit stream enters each chain for twice the longest chain
+   plus eight cycles, so that every chain is loaded, shifted and unloaded.
+   Each output must give back the bit that entered the chain's length
+   before, inverted where the chain inverts. A monitor bound into every
+   ``fakeregfile_128x64`` requires both enables to be 0 at each clock edge
+   in shift and counts the edges, so that a macro whose clock stops cannot
+   pass unseen. The macro model stops on a same-word read and write. This
+   covers the design review's same-word collision in shift (Findings on the
+   first plan, DR-4).
+#. ``scripts/scan_shift.py judge`` reads the log, measures the delay at
+   which each output repeats its input, and writes
+   ``build/checks/scan/scan_shift.rpt``.
+
+The bad input ``tests/cases/checks_scan_cut.txt`` is applied to a copy of
+the laid-out netlist. It ties the scan input of flop 650 of chain 5 low and
+drives the write enable of ``u_rob2.u_header.u_sram`` from ``scan_en``. On
+run 009 the trace then reports chain 5 cut after 650 flops, the simulation
+gives 629 mismatches on it, and the monitor counts 2,520 enable errors (one
+for each shift cycle), so the run fails (``make scan-shift-bad``).
+
+RC fit
+------
+
+``scripts/rc_fit.py extract`` runs inside OpenROAD's Python on the routed
+DEF. It writes each net's routed length on every layer and its vias by cut
+layer, and extracts the parasitics with the platform's
+``rcx_patterns.rules``. ``scripts/rc_fit.py fit`` then fits per-layer R and C
+to the extracted totals by least squares with no negative value, compares
+them with the flow's ``set_layer_rc`` values, and writes the fitted values as
+``build/checks/rc/layer_rc.tcl``. Finally it compares the total capacitance
+of the global-route estimate with extraction on every net longer than 20 um.
+At least 95% of them must lie within 10%.
+
+The global-route estimate comes from the layout flow's global route stage,
+which writes it with ``estimate_parasitics -global_routing -spef_file``,
+because global routes are not kept in a DEF.
+
+The test input ``tests/cases/checks_rc_fit`` holds 160 synthetic nets made by
+its ``make_case.py``. The fit finds the resistance used to make them exactly
+and the capacitance within 1%. With ``estimate_pass.spef`` all nets lie
+within 10% and the check passes. ``estimate_bad.spef`` misses 32 of the 160
+nets by 18%, so 80.0% lie within 10% and the check fails (``make
+rc-fit-bad``).
+
+Stage margins
+-------------
+
+``scripts/stage_margins.py`` reads the setup margin of each stage from the
+specification (Timing, Stage margins), which gives 60 ps at placement, 35 ps
+at clock tree and 15 ps at global route. For each stage it reads the slack of
+every setup endpoint that the layout flow writes, and sign-off's endpoint
+slack of the functional mode at the slow corner
+(``timing/func/SS/sta.tsv``). Endpoints are matched by instance or port, with
+the worst slack over an instance's pins. The check fails when an endpoint
+that met a stage's margin has negative slack at sign-off, or when an
+endpoint that fails at sign-off is missing from a stage's table. The report
+also gives, for each stage, the worst and median change of slack up to
+sign-off and the margin that would have caught every sign-off failure.
+
+Each stage's table has a header line and one endpoint a line::
+
+    endpoint	slack_ps
+    u_hub.admit_q[0]$_SDFF_PP0_/D	120.0
+
+A path report of ``report_checks`` is read too. An endpoint that it leaves
+out then counts as having at least the slack of the last path in its group,
+and the check fails where that bound cannot decide.
+
+The test input ``tests/cases/checks_stage_margins`` has six endpoints. With
+``signoff_bad.tsv`` a crossbar register that met every margin (61, 36 and
+16 ps) fails at sign-off with -3 ps, and the check fails (``make
+stage-margins-bad``).
+
+IR drop per rail
+----------------
+
+``scripts/ir_summary.py`` reads every ``NET.voltage.csv`` in sign-off's
+``ir`` folder and gives, for each rail, the worst drop in mV and in percent
+of the supply, the mean drop and the worst instance with its place. The
+supply is the technology set-up's voltage for the corner that the sign-off
+configuration names for power, and for the typical corner (0.7 V) where it
+names none. A rail whose highest node is not at that supply fails, since the
+files would then belong to another corner. Sign-off judges the drop itself, and this summary gives
+the figures for each rail. In ``tests/cases/checks_ir/over`` VDD drops
+25.0 mV, which is 3.57% of 0.7 V, and the check fails (``make
+ir-summary-bad``).
+
+Results
+-------
+
+The checks ran with ``make checks`` on 20 December 2026 on run 009, the
+first routed layout (fourth synthesis with ``MAP_PERIOD`` at 8, 70,806
+synthesized instances, setup WNS 27.0 ps after routing). The layout checks
+read ``build/pnr/prx.final.def`` and the global-route estimate of the same
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Design input
+     - Figure
+     - Result
+   * - Four-state, RTL
+     - RTL
+     - 373 checks, none unknown
+     - Pass
+   * - Four-state, synthesized netlist
+     - Run 009 synthesis
+     - 373 checks, none unknown
+     - Pass
+   * - Four-state, routed netlist
+     - Run 009
+     - ``scan_out[11]``, ``[12]``, ``[13]`` and ``[15]`` unknown after reset
+     - Fail
+   * - SLVT share
+     - Run 009
+     - 4,159 of 96,749 logic instances, 4.30%
+     - Pass
+   * - Scan shift
+     - Run 009
+     - 9 of 16 chains shift (1,255 or 1,256 flops each), no macro enable in
+       shift
+     - Fail
+   * - RC fit, estimate against extraction
+     - Run 009
+     - 6,330 of 13,167 nets over 20 um within 10%, 48.1%
+     - Fail
+   * - Stage margins
+     - None
+     - Not run (see below)
+     - Not run
+   * - IR drop per rail
+     - None
+     - Not run, no sign-off run had finished
+     - Not run
+
+The routed netlist fails the four-state check because each chain ends on the
+QN of a flop, and some of those flops have no reset. In functional mode,
+``scan_out`` then stays unknown until the flop first loads.
+
+Scan chains 2, 3, 7, 10, 11, 12 and 13 fail. Their outputs are unknown or
+give back the wrong bit, and the trace shows why. 151 flops on those chains
+are clocked through 27 of the 395 clock gates whose test enable is tied low.
+These are the gates that synthesis inferred (``clockgate$_N``). In shift
+their enable comes from shifting flops, so those flops shift only when it
+happens to be 1. The lengths, lockup latches and inversions of all 16 chains
+agree with the flow's chain report. The placement of run 006 and the routing
+of runs 007 and 008 gave the same picture (10 of 16 chains, 151 flops behind
+27 gates).
+
+The fitted per-layer values of run 009 are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed length (um)
+     - R flow (ohm/um)
+     - R fitted (ohm/um)
+     - C flow (fF/um)
+     - C fitted (fF/um)
+   * - M2
+     - 95,012
+     - 46.2
+     - 29.7
+     - 0.185
+     - 0.205
+   * - M3
+     - 193,395
+     - 36.3
+     - 31.3
+     - 0.154
+     - 0.162
+   * - M4
+     - 175,132
+     - 20.3
+     - 18.0
+     - 0.189
+     - 0.169
+   * - M5
+     - 196,197
+     - 19.3
+     - 19.0
+     - 0.172
+     - 0.187
+   * - M6
+     - 135,894
+     - 11.9
+     - 11.9
+     - 0.176
+     - 0.177
+   * - M7
+     - 120,572
+     - 12.5
+     - 12.5
+     - 0.147
+     - 0.190
+
+M1 carries no routed signal wire. Resistance fits exactly (R^2 of 1.000),
+and capacitance with an R^2 of 0.972 over 69,518 nets. The global-route
+estimate has a median of 1.07 times the extracted capacitance, with 10% of
+nets below 0.91 and 10% above 1.30, and 76.4% of the long nets lie within
+20%. The total capacitance of a net does not follow its per-layer lengths
+closely, because its coupling depends on its neighbours. Even the fitted
+values, applied to the routed lengths, put only 41.6% of the long nets
+within 10% of extraction, so per-layer values alone are unlikely to reach
+95%.
+
+The stage margin check did not run on run 009. The sign-off run of run 009
+started while the flow ran its clock tree and global route again, and that
+run replaced the clock tree and global route tables of run 009 before the
+sign-off run ended. The check refuses a stage table that is newer than the
+layout that sign-off read.
+
+Weaknesses
+----------
+
+- The simulations run without delays. The 20 ps output delay of flops and
+  latches only keeps clock gates and buffers on the clock path from racing
+  the data. Shift timing and hold are sign-off's.
+- The shift bench runs both clocks in phase. A lockup latch is therefore
+  exercised only at a shared edge, and a skew between the clocks is not
+  simulated.
+- The four-state check looks at the outputs for 64 ``gclk`` cycles after
+  reset with the block disabled. An unknown that needs traffic to reach an
+  output is not seen.
+- The stage tables and the sign-off run carry no run name. The stage margin
+  check can only refuse a table newer than the layout that sign-off read.
+- The RC fit leaves out nets without routed wire and fits vias as one
+  resistance for each cut layer. OpenRCX merges via resistance into the wire
+  segments, so the fitted via values are small and are not the vias' own.
