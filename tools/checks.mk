@@ -1,0 +1,265 @@
+# Project checks beyond sign-off, with Poppy and OpenROAD
+
+ifndef CHECKS_RULES
+CHECKS_RULES := 1
+
+include tools/synth.mk
+include tools/pnr.mk
+
+.PHONY: checks fourstate fourstate-rtl fourstate-synth fourstate-placed fourstate-bad slvt-share slvt-share-bad \
+  scan-netlist scan-shift scan-shift-bad rc-fit rc-fit-bad stage-margins stage-margins-bad ir-summary ir-summary-bad
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD ?= openroad
+CHECKS_THREADS := 4
+CHECKS_SIM = poppy sim --seed 1 --timescale 1ns/1ps --threads $(CHECKS_THREADS)
+CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECKS_MACRO_MODEL := sim/fakeregfile_128x64.sv
+
+# Inputs from the flow, which any run can point elsewhere
+# The layout checks take the routed DEF once there is one, else the placed DEF.
+CHECKS_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).synth.v
+CHECKS_SCAN_DEF ?= $(firstword $(wildcard $(PNR_DIR)/prx.final.def $(PNR_DIR)/route.def) $(PNR_DIR)/place.def)
+CHECKS_SCAN_CHAINS ?= $(PNR_DIR)/reports/scan_chains.rpt
+CHECKS_SLVT_DESIGN ?= $(CHECKS_SCAN_DEF)
+
+# Fail at once when a flow input is missing
+need = @for file in $(1); do test -s "$$file" || { echo "$@: FAIL, no input $$file"; exit 1; }; done
+
+# Cell models for every threshold flavour, from the kit's RVT models
+$(CHECKS_CELLS): scripts/scan_shift_cells.py
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) scripts/scan_shift_cells.py --out $@
+
+# Four-state reset check on the RTL, the synthesized and placed netlists, and the bad RTL
+CHECKS_FOURSTATE := $(CHECKS_DIR)/fourstate
+
+fourstate: fourstate-bad fourstate-rtl fourstate-synth fourstate-placed
+
+fourstate-rtl:
+	@mkdir -p $(CHECKS_FOURSTATE)
+	@printf '%s\n' sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv sim/AO22x1_ASAP7_75t_L.sv $(CHECKS_MACRO_MODEL) $(RTL_FILES) tb/fourstate_tb.sv > $(CHECKS_FOURSTATE)/rtl.f
+	@echo "fourstate: RTL"
+	set -o pipefail; $(CHECKS_SIM) -f $(CHECKS_FOURSTATE)/rtl.f --top fourstate_tb 2>&1 | tee $(CHECKS_FOURSTATE)/rtl.log
+	@grep -q '^FOURSTATE PASS' $(CHECKS_FOURSTATE)/rtl.log || { echo "fourstate: RTL run gave no pass line"; exit 1; }
+
+fourstate-synth: $(CHECKS_CELLS)
+	$(call need,$(CHECKS_SYNTH_NETLIST))
+	@mkdir -p $(CHECKS_FOURSTATE)
+	@printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MACRO_MODEL) $(CHECKS_SYNTH_NETLIST) tb/fourstate_tb.sv > $(CHECKS_FOURSTATE)/synth.f
+	@echo "fourstate: netlist $(CHECKS_SYNTH_NETLIST)"
+	set -o pipefail; $(CHECKS_SIM) -nospecify -f $(CHECKS_FOURSTATE)/synth.f --top fourstate_tb 2>&1 | tee $(CHECKS_FOURSTATE)/synth.log
+	@grep -q '^FOURSTATE PASS' $(CHECKS_FOURSTATE)/synth.log || { echo "fourstate: netlist run gave no pass line"; exit 1; }
+
+# Only the placed netlist has the chains on scan_out
+fourstate-placed: scan-netlist $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_FOURSTATE)
+	@printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MACRO_MODEL) $(CHECKS_SCAN)/prx.layout.v tb/fourstate_tb.sv > $(CHECKS_FOURSTATE)/placed.f
+	@echo "fourstate: netlist of $(CHECKS_SCAN_DEF)"
+	set -o pipefail; $(CHECKS_SIM) -nospecify -f $(CHECKS_FOURSTATE)/placed.f --top fourstate_tb 2>&1 | tee $(CHECKS_FOURSTATE)/placed.log
+	@grep -q '^FOURSTATE PASS' $(CHECKS_FOURSTATE)/placed.log || { echo "fourstate: placed netlist run gave no pass line"; exit 1; }
+
+# The RTL with the reset of the register port's request level taken out must fail
+fourstate-bad:
+	@rm -rf $(CHECKS_FOURSTATE)/bad
+	@mkdir -p $(CHECKS_FOURSTATE)/bad
+	cp -r rtl $(CHECKS_FOURSTATE)/bad/
+	patch -s -d $(CHECKS_FOURSTATE)/bad -p1 < tests/cases/checks_fourstate_ack_reset.patch
+	@printf '%s\n' sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv sim/AO22x1_ASAP7_75t_L.sv $(CHECKS_MACRO_MODEL) $(addprefix $(CHECKS_FOURSTATE)/bad/,$(RTL_FILES)) tb/fourstate_tb.sv \
+	  > $(CHECKS_FOURSTATE)/bad/bad.f
+	@echo "fourstate: RTL with tests/cases/checks_fourstate_ack_reset.patch, which must fail"
+	@if $(CHECKS_SIM) -f $(CHECKS_FOURSTATE)/bad/bad.f --top fourstate_tb > $(CHECKS_FOURSTATE)/bad.log 2>&1; then \
+	  echo "fourstate: the bad RTL passed"; exit 1; fi
+	@grep '^FOURSTATE unknown reg_ack' $(CHECKS_FOURSTATE)/bad.log | head -3
+	@grep -q '^FOURSTATE FAIL' $(CHECKS_FOURSTATE)/bad.log || { echo "fourstate: the bad run stopped without its verdict"; exit 1; }
+	@echo "fourstate: the bad RTL failed, as it must"
+
+# SLVT share of the placed design
+slvt-share: slvt-share-bad
+	$(call need,$(CHECKS_SLVT_DESIGN))
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_SLVT_DESIGN) --limit $(TECH_SLVT_MAX_SHARE) --report $(CHECKS_DIR)/slvt_share.rpt
+
+slvt-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "slvt-share: tests/cases/checks_slvt_over.def, which must fail"
+	@if $(CHECKS_PYTHON) scripts/slvt_share.py tests/cases/checks_slvt_over.def --limit $(TECH_SLVT_MAX_SHARE) \
+	  > $(CHECKS_DIR)/slvt_share_bad.log 2>&1; then echo "slvt-share: the bad case passed"; exit 1; fi
+	@grep -q 'FAIL 40.0% SLVT' $(CHECKS_DIR)/slvt_share_bad.log || { echo "slvt-share: the bad case failed for another reason"; \
+	  cat $(CHECKS_DIR)/slvt_share_bad.log; exit 1; }
+	@echo "slvt-share: the bad case failed at 40.0%, as it must"
+
+# Scan shift through every chain of the placed or routed netlist
+CHECKS_SCAN := $(CHECKS_DIR)/scan
+CHECKS_SCAN_LEFS = $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEF)
+
+# Write the netlist again only when the DEF is newer. The DEF is no prerequisite,
+# so that a check never starts the layout flow.
+scan-netlist:
+	$(call need,$(CHECKS_SCAN_DEF))
+	@mkdir -p $(CHECKS_SCAN)
+	@if [ $(CHECKS_SCAN)/prx.layout.v -nt $(CHECKS_SCAN_DEF) ] && cmp -s $(CHECKS_SCAN)/def.txt <(echo $(CHECKS_SCAN_DEF)); then \
+	  echo "scan-shift: netlist of $(CHECKS_SCAN_DEF) is up to date"; \
+	else \
+	  set -o pipefail; CHECKS_LEFS="$(CHECKS_SCAN_LEFS)" CHECKS_DEF=$(CHECKS_SCAN_DEF) CHECKS_NETLIST=$(CHECKS_SCAN)/prx.layout.v.new \
+	    $(CHECKS_OPENROAD) -no_init -threads 1 -exit scripts/scan_shift_netlist.tcl 2>&1 | tee $(CHECKS_SCAN)/netlist.log && \
+	  mv $(CHECKS_SCAN)/prx.layout.v.new $(CHECKS_SCAN)/prx.layout.v && echo $(CHECKS_SCAN_DEF) > $(CHECKS_SCAN)/def.txt; \
+	fi
+
+# Run a prepared shift bench in one folder and judge its log
+define scan_run
+	@printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MACRO_MODEL) $(2) $(1)/scan_shift_tb.sv > $(1)/shift.f
+	@echo "scan-shift: simulating $(2)"
+	-$(CHECKS_SIM) -nospecify -f $(1)/shift.f --top scan_shift_tb > $(1)/shift.log 2>&1; echo "exit $$?" > $(1)/shift.status
+	@grep -v '^SHIFT ' $(1)/shift.log | tail -25
+endef
+
+scan-shift: scan-shift-bad scan-netlist $(CHECKS_CELLS)
+	$(call need,$(CHECKS_SCAN_CHAINS))
+	$(CHECKS_PYTHON) scripts/scan_shift.py prepare --netlist $(CHECKS_SCAN)/prx.layout.v --chains $(CHECKS_SCAN_CHAINS) \
+	  --out $(CHECKS_SCAN)
+	$(call scan_run,$(CHECKS_SCAN),$(CHECKS_SCAN)/prx.layout.v)
+	$(CHECKS_PYTHON) scripts/scan_shift.py judge --out $(CHECKS_SCAN) --log $(CHECKS_SCAN)/shift.log --report $(CHECKS_SCAN)/scan_shift.rpt
+	@grep -qx 'exit 0' $(CHECKS_SCAN)/shift.status || { echo "scan-shift: FAIL, the simulator stopped with an error"; exit 1; }
+
+# The same netlist with one chain cut and one macro enable on scan_en must fail
+scan-shift-bad: scan-netlist $(CHECKS_CELLS)
+	$(call need,$(CHECKS_SCAN_CHAINS))
+	@rm -rf $(CHECKS_DIR)/scan-cut
+	@mkdir -p $(CHECKS_DIR)/scan-cut
+	@echo "scan-shift: cut of tests/cases/checks_scan_cut.txt, which must fail"
+	$(CHECKS_PYTHON) scripts/scan_shift.py prepare --netlist $(CHECKS_SCAN)/prx.layout.v --chains $(CHECKS_SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan-cut --cut tests/cases/checks_scan_cut.txt
+	$(call scan_run,$(CHECKS_DIR)/scan-cut,$(CHECKS_DIR)/scan-cut/prx.cut.v)
+	@if $(CHECKS_PYTHON) scripts/scan_shift.py judge --out $(CHECKS_DIR)/scan-cut --log $(CHECKS_DIR)/scan-cut/shift.log \
+	  --report $(CHECKS_DIR)/scan-cut/scan_shift.rpt > $(CHECKS_DIR)/scan-cut/judge.log; then \
+	  echo "scan-shift: the cut netlist passed"; exit 1; fi
+	@grep -E '^ +5 .*FAIL .*cut after' $(CHECKS_DIR)/scan-cut/scan_shift.rpt || { echo "scan-shift: the cut chain did not fail"; exit 1; }
+	@grep -E '^macros watched 24, enable errors in shift [1-9]' $(CHECKS_DIR)/scan-cut/scan_shift.rpt || \
+	  { echo "scan-shift: the macro written in shift was not seen"; exit 1; }
+	@echo "scan-shift: the cut chain and the macro written in shift failed, as they must"
+
+# Per-layer R and C fitted to extraction of the routed design
+CHECKS_RC := $(CHECKS_DIR)/rc
+CHECKS_RC_CASE := tests/cases/checks_rc_fit
+CHECKS_ROUTED_DEF ?= $(firstword $(wildcard $(PNR_DIR)/prx.final.def) $(PNR_DIR)/route.def)
+CHECKS_GRT_SPEF ?= $(PNR_DIR)/reports/grt_estimate.spef
+CHECKS_FLOW_RC ?= $(PNR_RC_TCL)
+CHECKS_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+rc-fit: rc-fit-bad
+	$(call need,$(CHECKS_ROUTED_DEF) $(CHECKS_GRT_SPEF) $(CHECKS_FLOW_RC) $(CHECKS_RCX_RULES))
+	@mkdir -p $(CHECKS_RC)
+	set -o pipefail; $(CHECKS_OPENROAD) -python -no_init -threads $(CHECKS_THREADS) -exit scripts/rc_fit.py extract \
+	  $(addprefix --lef ,$(CHECKS_SCAN_LEFS)) --def $(CHECKS_ROUTED_DEF) --rules $(CHECKS_RCX_RULES) \
+	  --threads $(CHECKS_THREADS) --out $(CHECKS_RC) 2>&1 | tee $(CHECKS_RC)/extract.log
+	$(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC)/wires.tsv --extracted $(CHECKS_RC)/extracted.spef \
+	  --estimate $(CHECKS_GRT_SPEF) --flow-rc $(CHECKS_FLOW_RC) --layer-rc $(CHECKS_RC)/layer_rc.tcl --report $(CHECKS_RC)/rc_fit.rpt
+
+rc-fit-bad:
+	@mkdir -p $(CHECKS_DIR)/rc-case
+	@echo "rc-fit: $(CHECKS_RC_CASE) with estimate_pass.spef, which must pass"
+	$(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC_CASE)/wires.tsv --extracted $(CHECKS_RC_CASE)/extracted.spef \
+	  --estimate $(CHECKS_RC_CASE)/estimate_pass.spef --flow-rc $(CHECKS_RC_CASE)/flow_rc.tcl \
+	  --layer-rc $(CHECKS_DIR)/rc-case/layer_rc.tcl --report $(CHECKS_DIR)/rc-case/pass.rpt > $(CHECKS_DIR)/rc-case/pass.log
+	@grep -E '^(fit R|M[1-7] )' $(CHECKS_DIR)/rc-case/pass.rpt
+	@echo "rc-fit: $(CHECKS_RC_CASE) with estimate_bad.spef, which must fail"
+	@if $(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC_CASE)/wires.tsv --extracted $(CHECKS_RC_CASE)/extracted.spef \
+	  --estimate $(CHECKS_RC_CASE)/estimate_bad.spef --flow-rc $(CHECKS_RC_CASE)/flow_rc.tcl \
+	  --layer-rc $(CHECKS_DIR)/rc-case/layer_rc_bad.tcl --report $(CHECKS_DIR)/rc-case/bad.rpt > $(CHECKS_DIR)/rc-case/bad.log; then \
+	  echo "rc-fit: the bad estimate passed"; exit 1; fi
+	@grep -q '^result FAIL' $(CHECKS_DIR)/rc-case/bad.rpt || { echo "rc-fit: the bad case stopped without its verdict"; \
+	  cat $(CHECKS_DIR)/rc-case/bad.log; exit 1; }
+	@grep '^nets over' $(CHECKS_DIR)/rc-case/bad.rpt
+	@echo "rc-fit: the bad estimate failed, as it must"
+
+# Stage setup margins against sign-off endpoint slack
+CHECKS_SM_CASE := tests/cases/checks_stage_margins
+CHECKS_SIGNOFF_DIR ?= $(BUILD)/signoff/prx
+CHECKS_SIGNOFF_TIMING ?= $(CHECKS_SIGNOFF_DIR)/timing/func/SS/sta.tsv
+CHECKS_STAGE_PLACE ?= $(PNR_DIR)/reports/place_endpoints.tsv
+CHECKS_STAGE_CTS ?= $(PNR_DIR)/reports/cts_endpoints.tsv
+CHECKS_STAGE_GRT ?= $(PNR_DIR)/reports/grt_endpoints.tsv
+CHECKS_STAGE_REPORTS = $(CHECKS_STAGE_PLACE) $(CHECKS_STAGE_CTS) $(CHECKS_STAGE_GRT)
+
+stage-margins: stage-margins-bad
+	$(call need,$(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING) $(CHECKS_ROUTED_DEF))
+	$(CHECKS_PYTHON) scripts/stage_margins.py --plan doc/plan.rst --stage place=$(CHECKS_STAGE_PLACE) \
+	  --stage cts=$(CHECKS_STAGE_CTS) --stage grt=$(CHECKS_STAGE_GRT) --signoff $(CHECKS_SIGNOFF_TIMING) \
+	  --layout $(CHECKS_ROUTED_DEF) --report $(CHECKS_DIR)/stage_margins.rpt
+
+stage-margins-bad:
+	@mkdir -p $(CHECKS_DIR)/stage-case
+	@echo "stage-margins: $(CHECKS_SM_CASE) with signoff_pass.tsv, which must pass"
+	$(CHECKS_PYTHON) scripts/stage_margins.py --plan doc/plan.rst $(foreach stage,place cts grt,--stage $(stage)=$(CHECKS_SM_CASE)/$(stage).tsv) \
+	  --signoff $(CHECKS_SM_CASE)/signoff_pass.tsv --report $(CHECKS_DIR)/stage-case/pass.rpt > $(CHECKS_DIR)/stage-case/pass.log
+	@echo "stage-margins: $(CHECKS_SM_CASE) with signoff_bad.tsv, which must fail"
+	@if $(CHECKS_PYTHON) scripts/stage_margins.py --plan doc/plan.rst $(foreach stage,place cts grt,--stage $(stage)=$(CHECKS_SM_CASE)/$(stage).tsv) \
+	  --signoff $(CHECKS_SM_CASE)/signoff_bad.tsv --report $(CHECKS_DIR)/stage-case/bad.rpt > $(CHECKS_DIR)/stage-case/bad.log; then \
+	  echo "stage-margins: the bad case passed"; exit 1; fi
+	@grep 'met the margin' $(CHECKS_DIR)/stage-case/bad.rpt || { echo "stage-margins: the bad case failed for another reason"; \
+	  cat $(CHECKS_DIR)/stage-case/bad.log; exit 1; }
+	@echo "stage-margins: the bad case failed, as it must"
+
+# Static IR drop per rail from sign-off's voltage files
+CHECKS_IR_DIR ?= $(CHECKS_SIGNOFF_DIR)/ir
+CHECKS_SIGNOFF_CONFIG ?= signoff/prx.toml
+
+ir-summary: ir-summary-bad
+	$(call need,$(CHECKS_IR_DIR) $(TECH_DIR)/tech.json)
+	$(CHECKS_PYTHON) scripts/ir_summary.py $(CHECKS_IR_DIR) --tech $(TECH_DIR)/tech.json --config $(CHECKS_SIGNOFF_CONFIG) \
+	  --report $(CHECKS_DIR)/ir_summary.rpt
+
+ir-summary-bad:
+	$(call need,$(TECH_DIR)/tech.json)
+	@mkdir -p $(CHECKS_DIR)/ir-case
+	@echo "ir-summary: tests/cases/checks_ir/pass, which must pass"
+	$(CHECKS_PYTHON) scripts/ir_summary.py tests/cases/checks_ir/pass --tech $(TECH_DIR)/tech.json --corner TT \
+	  --report $(CHECKS_DIR)/ir-case/pass.rpt > $(CHECKS_DIR)/ir-case/pass.log
+	@echo "ir-summary: tests/cases/checks_ir/over, which must fail"
+	@if $(CHECKS_PYTHON) scripts/ir_summary.py tests/cases/checks_ir/over --tech $(TECH_DIR)/tech.json --corner TT \
+	  --report $(CHECKS_DIR)/ir-case/over.rpt > $(CHECKS_DIR)/ir-case/over.log; then echo "ir-summary: the bad case passed"; exit 1; fi
+	@grep -E '^VDD .*FAIL' $(CHECKS_DIR)/ir-case/over.rpt || { echo "ir-summary: the bad case failed for another reason"; \
+	  cat $(CHECKS_DIR)/ir-case/over.log; exit 1; }
+	@echo "ir-summary: the bad case failed, as it must"
+
+# All checks
+# A check whose design input is missing is listed as not run. Its bad case still
+# runs where it needs no design input. CHECKS_STRICT=1 fails on a check not run.
+CHECKS_LIST := fourstate slvt-share scan-shift rc-fit stage-margins ir-summary
+CHECKS_ALONE := fourstate slvt-share rc-fit stage-margins ir-summary
+CHECKS_STRICT ?= 0
+CHECKS_NEEDS_fourstate = $(CHECKS_SYNTH_NETLIST) $(CHECKS_SCAN_DEF)
+CHECKS_NEEDS_slvt-share = $(CHECKS_SLVT_DESIGN)
+CHECKS_NEEDS_scan-shift = $(CHECKS_SCAN_DEF) $(CHECKS_SCAN_CHAINS)
+CHECKS_NEEDS_rc-fit = $(CHECKS_ROUTED_DEF) $(CHECKS_GRT_SPEF)
+CHECKS_NEEDS_stage-margins = $(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING)
+CHECKS_NEEDS_ir-summary = $(CHECKS_IR_DIR)
+
+missing_inputs = $(strip $(foreach file,$(1),$(if $(wildcard $(file)),,$(file))))
+
+define checks_one
+	@missing="$(call missing_inputs,$(CHECKS_NEEDS_$(1)))"; \
+	if [ -z "$$missing" ]; then \
+	  if $(MAKE) --no-print-directory $(1); then echo "$(1) PASS" >> $(CHECKS_DIR)/summary.txt; \
+	  else echo "$(1) FAIL" >> $(CHECKS_DIR)/summary.txt; fi; \
+	elif [ -n "$(filter $(1),$(CHECKS_ALONE))" ]; then \
+	  if $(MAKE) --no-print-directory $(1)-bad; then echo "$(1) NOT-RUN (bad case failed as it must; no $$missing)" >> $(CHECKS_DIR)/summary.txt; \
+	  else echo "$(1) FAIL (bad case)" >> $(CHECKS_DIR)/summary.txt; fi; \
+	else echo "$(1) NOT-RUN (no $$missing)" >> $(CHECKS_DIR)/summary.txt; fi
+
+endef
+
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/summary.txt
+	$(foreach check,$(CHECKS_LIST),$(call checks_one,$(check)))
+	@echo "checks:"
+	@sed 's/^/  /' $(CHECKS_DIR)/summary.txt
+	@passed=$$(grep -c ' PASS' $(CHECKS_DIR)/summary.txt); failed=$$(grep -c ' FAIL' $(CHECKS_DIR)/summary.txt); \
+	  unrun=$$(grep -c ' NOT-RUN' $(CHECKS_DIR)/summary.txt); \
+	  echo "checks: $$passed passed, $$failed failed, $$unrun not run"; \
+	  test $$failed -eq 0 && { test $(CHECKS_STRICT) -eq 0 || test $$unrun -eq 0; }
+
+endif
