@@ -5,9 +5,14 @@ design = "design.json"
 
 # The layout flow writes the final DEF and GDS under build/pnr (make final)
 [files]
-synth = "build/synth/prx.synth.v"
-def = "build/pnr/prx.final.def"
-gds = "build/pnr/prx.final.gds"
+synth = "$synth_dir/prx.synth.v"
+def = "$layout_dir/prx.final.def"
+gds = "$layout_dir/prx.final.gds"
+
+# A run on a saved copy of the layout names its folders with -D
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/pnr"
 
 # Modes
 [[mode]]
