@@ -3,6 +3,10 @@
 # Time the functional mode with scan_en and test_mode left free, so that
 # repair also sees the shift paths and fixes their hold.
 set test_inputs_free 1
+# Keep hold checked across the register port's crossings. In shift both
+# clocks run in phase at 10 ns, and sign-off times the functional paths
+# from rclk to gclk registers for hold there, so repair must fix them.
+set crossing_hold_checked 1
 source [file join [file dirname [info script]] prx_func.sdc]
 
 # Test inputs

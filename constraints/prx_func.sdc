@@ -34,15 +34,19 @@ set_output_delay {*}$gclk_ports -min 0 [get_ports scan_out*]
 # the held address and data. Bound these paths by one gclk period, less than
 # the synchronizer's delay.
 set_max_delay -ignore_clock_latency $gclk_period -from [get_clocks rclk] -to [get_clocks gclk]
-# Held data is stable when the synchronized request reads it, so hold across
-# the crossing is not checked.
-set_false_path -hold -from [get_clocks rclk] -to [get_clocks gclk]
+if {![info exists crossing_hold_checked]} {
+  # Held data is stable when the synchronized request reads it, so hold across
+  # the crossing is not checked.
+  set_false_path -hold -from [get_clocks rclk] -to [get_clocks gclk]
+}
 
 # Register port handshake, gclk to rclk
 # The acknowledge crosses into rclk through a two-flop synchronizer and
 # qualifies the held read data. Bound these paths by one gclk period, less
 # than the synchronizer's delay.
 set_max_delay -ignore_clock_latency $gclk_period -from [get_clocks gclk] -to [get_clocks rclk]
-# Held read data is stable when the synchronized acknowledge reads it, so hold
-# across the crossing is not checked.
-set_false_path -hold -from [get_clocks gclk] -to [get_clocks rclk]
+if {![info exists crossing_hold_checked]} {
+  # Held read data is stable when the synchronized acknowledge reads it, so hold
+  # across the crossing is not checked.
+  set_false_path -hold -from [get_clocks gclk] -to [get_clocks rclk]
+}
