@@ -27,7 +27,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=inorder", "+test=multicast", "+test=wrap",
+                 "+test=grst", "+test=rrst", "+test=registers", "+test=tokens",
+                 "+test=far_ahead", "+test=credits", "+test=disable", "+test=read_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/prx_model.sv",
