@@ -3,6 +3,11 @@
 include = ["signoff/prx.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
+# The timing audit walks each of the 2,700 ports in every mode and corner. On
+# the first routed layout it had reached the last source port after the
+# 60 minutes that the default allows, so every time-out is doubled again.
+patience = 6
+
 # The layout flow writes the final DEF and GDS under build/pnr (make final)
 [files]
 synth = "$synth_dir/prx.synth.v"
