@@ -45,6 +45,9 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) ci-early
+	$(MAKE) final
+	@echo "ci-flow: wall time of the stages after placement"
+	@cat $(foreach stage,cts route_global route eco final,$(PNR_DIR)/reports/$(stage)_time.rpt)
 	$(MAKE) equivalence
 
 ci-early:

@@ -14,12 +14,40 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # clock value is M1-like and overstates insertion delay by half.
 set_wire_rc -clock -layer M5
 
+# find the SRAMs' clock gates before the tree puts buffers behind them
+set block [ord::get_db_block]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_gates $inst
+      break
+    }
+  }
+}
+
 # build both trees in LVT buffers, skew bounded so that the port registers
 # at both ends of the L stay near the mean arrival
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+# Move each SRAM clock gate up to the input of the buffer that drives it, so
+# that the SRAMs are clocked one stage before the registers. Their inputs need
+# 50 ps of hold, and their writes have over 250 ps of setup slack.
+foreach gate $sram_gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {![string match BUF* [[$driver getMaster] getName]]} { continue }
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  puts "cts: [$gate getName] moved from [$leaf getName] to [[[$driver findITerm A] getNet] getName]"
+}
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_tree.rpt
 
@@ -30,11 +58,13 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair setup with the stage margin, then hold
+# Repair setup with the stage margin, then hold. Hold repair keeps the same
+# setup margin, since with none it put hold cells on nets of critical paths
+# and took setup from 49.4 to 23.7 ps.
 repair_timing -setup -setup_margin $cts_setup_margin
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set_dont_use $tech(dont_use_hold)
-repair_timing -hold -hold_margin $cts_hold_margin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
 
 # legalize
 detailed_placement

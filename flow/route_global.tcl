@@ -21,25 +21,44 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# route, and keep the congestion of the first pass
+# Route, and keep the congestion of the first pass. The estimates on the
+# routes follow the extraction rules, which see each wire's neighbours, and
+# come nearer to extraction than per-layer values.
 global_route -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
+estimate_with_extraction_rules $::env(PNR_RCX_RULES)
 estimate_parasitics -global_routing
 
-# Repair setup with the stage margin, then hold, on the routes. A second
-# round mends the setup that hold buffers and rerouted nets take away, since
-# a hold buffer on a long net to a macro pin can cost over 100 ps.
+# Repair slew, setup with the stage margin, then hold, on the routes. Later
+# rounds mend what hold buffers and rerouted nets take away, since a hold
+# buffer on a long net to a macro pin can cost over 100 ps, and the reroute
+# of the second round took a raster output round crowded gcells and left it
+# 3.8 ps of setup and 536 ps of slew.
 set sizing_dont_use [lsearch -all -inline -not $tech(dont_use_synthesis) SDF*]
-foreach round {1 2} {
+foreach round {1 2 3} {
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $route_setup_margin
 
-  # hold buffers from the delay cells and small LVT buffers only
+  # Hold buffers come from the delay cells and small LVT buffers only, and
+  # keep the stage's setup margin.
   set_dont_use $tech(dont_use_hold)
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $cts_hold_margin
+  repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $route_setup_margin
   unset_dont_use $tech(dont_use_hold)
   set_dont_use $sizing_dont_use
 
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# A hold cell of the last round can sit by the driver of a long net to an
+# SRAM, and in run 010 an HB1xp67 drove 33 fF there with 610 ps of slew.
+# Mend slew and load on the last routes twice, since each reroute moves a
+# few nets again.
+foreach pass {1 2} {
+  global_route -start_incremental
+  repair_design
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -22,13 +22,21 @@ proc scan_input {port_name} {
   return [$net getName]
 }
 
-# Move a scan output port from its tie to the last flop's output.
+# Move a scan output port from its tie to the last flop's output. An AND
+# gate with scan_en sits between them, because the last flop may have no
+# reset and the port must read 0 in functional mode.
 proc scan_output {port_name net_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect [$block findNet $net_name]
+  regexp {\[(\d+)\]} $port_name -> index
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_output_gate] "scan_out_gate_$index"]
+  [$gate findITerm A] connect [$block findNet $net_name]
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
+  $bterm connect $gated
   if {$old eq "NULL"} { return }
 
   # remove the tie and its buffers once they drive nothing

@@ -35,8 +35,29 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Open the clock gates that synthesis inferred in shift. Their test enable
+# comes out of synthesis tied low, so the flops behind them would shift only
+# while the functional enable happens to be 1.
+set tie_low [lindex $tech(tie_low) 0]
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} { continue }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $tie_low} { set tied 1 }
+  }
+  if {!$tied} { continue }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+
 # report the swap
 puts "scan: $swapped flops swapped to ${scan_flop_to}"
+puts "scan: $opened clock gates take their test enable from scan_en"
 if {[llength $kept]} {
   puts "scan: no scan twin for [llength $kept] flops ([lsort -unique $kept])"
 }

@@ -21,6 +21,11 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 007    2026-12-20  grt        -46.7     -62.5     6.4        0                   23,085.6
 008    2026-12-20  drt                                       0         0         23,085.6
 009    2026-12-20  final      27.0      0.0       4.0        0         0         21,637.8
+010    2026-12-20  final      50.6      0.0       4.9        0         0         21,792.9
+011    2026-12-20  cts        54.2      0.0       5.0                             21,314.0
+012    2026-12-20  grt        19.7      0.0       6.3        0                    21,637.8
+013    2026-12-20  signoff    61.0      0.0       2.5                             21,792.9
+014    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -40,11 +45,28 @@ The records are:
   pins and a V4 keep-out along their edges.
 - Run 009, "First routed layout": the whole flow at the 210.06 um outline,
   with fill before detailed routing, and its sign-off.
+- Run 010, "Scan through the inferred clock gates": the test enable of the
+  inferred clock gates, gated scan outputs, and the whole flow with the
+  changes of runs 011 and 012.
+- Run 011, "Hold repair after the clock tree": where the hold cells go, and
+  hold repair that keeps the stage's setup margin.
+- Run 012, "Capacitance estimate at global route": the fitted per-layer
+  values and the extraction rules against extraction.
+- Run 013, "Checks and layout sign-off of run 010": the stage tables kept
+  with their layout, CI through routing, and the figures of the checks.
+- Run 014, "Power grid for the IR drop limit": dense M8 and M9 straps and
+  a feed lattice that reaches the east macros, with the power and IR checks.
 
 Runs 007 and 008 continue the placement of run 006. Overflow counts the
 gcell edges over their real capacity (run 007 had 325 over the adjusted
 capacity, all within what the adjustments hold back). Run 008 routed the
 global routes of run 007 in detail and was not timed.
+
+Run 011 repeated the clock tree stage on the placement of run 009's netlist
+in trial sessions, and its row is the chosen trial. Run 012 estimated the
+global routes of run 009 again without repair, and its row gives the timing
+of that estimate. Run 013 is the layout sign-off of run 010, with setup and
+hold from extraction at each corner.
 
 Run 005 placed the third synthesis (80,293 instances) and is the reference
 of run 006. In it the scan enable got a buffer tree of 798 leaf nets with
