@@ -18,3 +18,14 @@ proc port_register_names {inputs outputs} {
   }
   return $names
 }
+
+# Let wire estimates follow the extraction rules where the tool can. laypnr
+# has set_extraction_rules_file for this, and OpenROAD keeps to set_layer_rc.
+proc estimate_with_extraction_rules {rules} {
+  if {[info commands set_extraction_rules_file] ne ""} {
+    set_extraction_rules_file $rules
+    puts "estimates: from the extraction rules $rules"
+  } else {
+    puts "estimates: from set_layer_rc, since the tool takes no extraction rules"
+  }
+}

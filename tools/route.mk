@@ -89,9 +89,21 @@ ROUTE_FINAL_INPUTS := $(PNR_DIR)/route_eco.odb $(ROUTE_COMMON) flow/final.tcl fl
 $(eval $(call stamp,$(PNR_NAME)-final,$(ROUTE_FINAL_INPUTS)))
 $(BUILD)/stamps/$(PNR_NAME)-final.md5: $(ROUTE_FINAL_INPUTS)
 
+# The stage endpoint tables are kept beside the layout that they led to, with
+# their dates, so that they stay older than its DEF. The list of checksums ties
+# them to that DEF once the layout is copied elsewhere.
+ROUTE_STAGE_TABLES = $(foreach stage,place cts grt,$(PNR_DIR)/reports/$(stage)_endpoints.tsv)
+ROUTE_ENDPOINTS := $(PNR_DIR)/endpoints
+
 $(PNR_DIR)/prx.final.odb $(PNR_DIR)/prx.final.def $(PNR_DIR)/prx.final.v $(PNR_DIR)/prx.final.gds &: \
   $(BUILD)/stamps/$(PNR_NAME)-final.md5
+	rm -rf $(ROUTE_ENDPOINTS)
+	mkdir -p $(ROUTE_ENDPOINTS)
+	cp -p $(ROUTE_STAGE_TABLES) $(ROUTE_ENDPOINTS)/
 	$(call route_stage,final,flow/final.tcl)
+	cp -p $(PNR_DIR)/reports/final_endpoints.tsv $(ROUTE_ENDPOINTS)/
+	cd $(PNR_DIR) && sha256sum prx.final.def prx.final.odb $(patsubst $(PNR_DIR)/%,%,$(ROUTE_STAGE_TABLES)) \
+	  endpoints/*.tsv > endpoints/layout.sha256
 	@cat $(PNR_DIR)/reports/final_summary.rpt
 	$(PNR_PYTHON) flow/clock_report.py $(PNR_DIR)/reports/final_clock_arrivals.tsv \
 	  --report $(PNR_DIR)/reports/final_clock.rpt || echo "final: port registers outside the window, see final_clock.rpt"
