@@ -30,9 +30,9 @@ clean:
 # Continuous integration
 # The function checks and the layout flow run side by side.
 SIGNOFF ?= signoff
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-layout
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
@@ -49,6 +49,12 @@ ci-flow:
 	@echo "ci-flow: wall time of the stages after placement"
 	@cat $(foreach stage,cts route_global route eco final,$(PNR_DIR)/reports/$(stage)_time.rpt)
 	$(MAKE) equivalence
+	$(MAKE) ci-layout
 
 ci-early:
 	$(SIGNOFF) run signoff/prx.toml -j 4 --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci-early
+
+# Layout checks on the routed design: illegal macros, unconnected supplies,
+# unrouted nets, router DRC and slack in every mode and corner.
+ci-layout:
+	$(SIGNOFF) run signoff/prx.toml -j 4 --only macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout
