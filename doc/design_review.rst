@@ -58,8 +58,10 @@ Findings on the first plan
        enables and addresses, about 110 same-word collisions per scan load.
      - Own 1R1W model with the Liberty pin names and a same-word error.
        ``prx_sram_128x64`` holds both enables low while ``scan_en`` is 1.
-     - Every bench run with the model's error on. Scan shift simulation
-       through all 16 chains (layout flow, not yet run).
+     - Every bench run with the model's error on. The scan shift simulation
+       of the project's checks found no enable or same-word collision while
+       shifting (run 009). It does not yet trace the chains through the
+       gated scan outputs of run 010.
    * - DR-5
      - high
      - Every register resets synchronously, but a slot-state bank behind a
@@ -67,8 +69,9 @@ Findings on the first plan
        drain finds a slot still ready and sends a primitive from before the
        reset.
      - ``prx_clock_gate`` ORs its domain's reset into the enable.
-     - ``grst`` (reset while slots are marked and gates closed). Gate-level
-       runs from random start states (sign-off ``gatesim``, not yet run).
+     - ``grst`` (reset while slots are marked and gates closed). Sign-off's
+       gate-level runs from three random starts passed on both netlists
+       (whole run on run 009's layout).
    * - DR-6
      - medium
      - A second copy of token 100, admitted after the first has drained,
@@ -87,14 +90,14 @@ Findings on the first plan
      - The ROBs take the whole south arm. Macros sit near the south edge and
        ROB logic above them. The hub moves into the west arm at the inner
        corner.
-     - Per-region density at the first placement, in the floorplan run
-       record.
+     - Per-region density at placement, in the run records: the ROB band
+       slices at 50 to 59% at the frozen outline.
    * - DR-8
      - medium
      - Source pins only above the south-west corner give each source 16.6 um
        of edge and 582 um2 of strip, 69 to 87% full.
      - Sources spread over the whole west edge, about 27 um each.
-     - Per-region density at the first placement.
+     - Per-region density at placement: the source strip at 60%.
    * - DR-9
      - medium
      - M5 and M7 are vertical, so over the macros only M6 runs east. About 956
@@ -102,8 +105,9 @@ Findings on the first plan
        free M6 tracks.
      - Layer directions stated. Buses to rasters 4 to 7 run east above the
        macros on M4 and M6.
-     - Global-route congestion at that cut, in the first routing record (not
-       yet run).
+     - Global-route congestion at that cut: 938 of the 1,139 routes across
+       it run east and use 51% of the free M6 tracks over the macros (run
+       009), 53.8% with the denser upper grid (run 014).
 
 Findings of the second review
 -----------------------------
