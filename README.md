@@ -8,7 +8,7 @@ round-robin allocator per raster, and eight reorder buffers with 128-slot
 windows on 24 register-file macros. It is one flat level, `prx`, on ASAP7,
 at 741 ps (1.35 GHz) at the slow corner, in an L-shaped outline.
 
-![Placed prx](runs/prx_placed.png)
+![Routed prx, run 009](runs/prx_routed.png)
 
 ## Targets and results
 
