@@ -26,6 +26,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 012    2026-12-20  grt        19.7      0.0       6.3        0                    21,637.8
 013    2026-12-20  signoff    61.0      0.0       2.5                             21,792.9
 014    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
+015    2026-12-20  signoff    38.4      0.0       -68.9                0         21,637.8
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -56,6 +57,11 @@ The records are:
   with their layout, CI through routing, and the figures of the checks.
 - Run 014, "Power grid for the IR drop limit": dense M8 and M9 straps and
   a feed lattice that reaches the east macros, with the power and IR checks.
+- Run 015, "Whole sign-off of run 009": the first whole sign-off run, its
+  misses and what followed each. Its row gives sign-off's worst setup and
+  hold slack over both modes and all corners.
+- "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
+- "RTL freeze": the frozen RTL and outline.
 
 Runs 007 and 008 continue the placement of run 006. Overflow counts the
 gcell edges over their real capacity (run 007 had 325 over the adjusted
