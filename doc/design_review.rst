@@ -59,9 +59,8 @@ Findings on the first plan
      - Own 1R1W model with the Liberty pin names and a same-word error.
        ``prx_sram_128x64`` holds both enables low while ``scan_en`` is 1.
      - Every bench run with the model's error on. The scan shift simulation
-       of the project's checks found no enable or same-word collision while
-       shifting (run 009). It does not yet trace the chains through the
-       gated scan outputs of run 010.
+       shifts a known pattern through all 16 chains with the model's check
+       on, and sees no enable or same-word collision (run 010).
    * - DR-5
      - high
      - Every register resets synchronously, but a slot-state bank behind a

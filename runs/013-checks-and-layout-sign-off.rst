@@ -152,10 +152,10 @@ build/signoff/layout-check -D layout_dir=build/pnr`` on run 010:
      - 4,595.9
      - 2.5
 
-The ``clocks`` item had not ended an hour after the run started, when this
-record was written. Its constraint audit was then working through the
-source ports one at a time, so its verdict on the tree and on the port
-registers is missing. The flow's own clock report on the same layout puts
+The ``clocks`` item had not ended when the run was stopped, 79 minutes
+after it started. Its constraint audit was then making a second pass over
+the source ports, one port at a time, so its verdict on the tree and on the
+port registers is missing. The flow's own clock report on the same layout puts
 the port registers within 7.1 ps (fast) and 9.5 ps (slow) of the mean
 arrival, against a window of 30 ps.
 

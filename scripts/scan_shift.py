@@ -127,6 +127,10 @@ class Netlist:
                         found.append(("lockup", instance, inversions, through))
                     elif kind in ("buffer", "inverter") and pin == "A" and "Y" in pins:
                         frontier.append((pins["Y"], inversions + (kind == "inverter"), through + [instance]))
+                    elif SUFFIX.sub("", master).startswith("AND2") and pin in ("A", "B") and "Y" in pins \
+                            and self.source(pins.get("B" if pin == "A" else "A", "")) == "scan_en":
+                        # Pass the gate that holds a scan output at 0 outside shift
+                        frontier.append((pins["Y"], inversions, through + [instance]))
         return found
 
     def source(self, net):

@@ -30,7 +30,7 @@ misses and were judged by partial sign-off runs; the rest stand in
 | Static IR drop | 3% per rail or less | VDD 2.10%, VSS 2.16% | sign-off `ir` on run 014 |
 | Router violations | none | 0 | runs 009, 010, 014 |
 | DRC and LVS | no class beyond a stock block's | pass | whole sign-off on run 009 |
-| Scan | 16 chains within 10% | 16 chains of 1,299 to 1,300 flops | run 006 |
+| Scan | 16 chains within 10%, shifting | 16 chains of 1,255 to 1,256 flops, all 16 shift a known pattern with no macro access | own scan shift check on run 010 |
 | Port registers against the mean clock arrival | within 30 ps | 9.5 ps (slow) | flow's clock report, run 010 |
 | Global-route C within 10% of extracted, nets over 20 um | 95% | 55.5% | run 012 (open) |
 | Stage margins | no endpoint that met its margin fails | 0 of 21,404 | own check, run 013 |
@@ -90,8 +90,6 @@ The misses that stand in `signoff/pending`:
   has judged yet.
 - `record`: no whole run has finished on the current layout.
 - `rc_fit` (own check): 55.5% of long nets within 10% against 95%.
-- `scan_shift` (own check): the shift simulation does not yet trace chains
-  through the gated scan outputs.
 
 Weaknesses found and left as they are:
 
