@@ -234,7 +234,23 @@ def trace_chains(design):
             for inst, pin in design["nets"].get(net, {}).get("pins", []):
                 if pin == "A" and master(inst).startswith(BUFFERS):
                     queue.append(by_pin.get((inst, "Y")))
+                elif pin in ("A", "B") and master(inst).startswith("AND2") \
+                        and from_scan_en(by_pin.get((inst, "B" if pin == "A" else "A"))):
+                    # Pass the gate that holds a scan output at 0 outside shift
+                    queue.append(by_pin.get((inst, "Y")))
         return None, None
+
+    def from_scan_en(net):
+        """True when a net carries scan_en, directly or through its buffer tree."""
+        for _ in range(64):
+            pins = design["nets"].get(net, {}).get("pins", [])
+            if ("PIN", "scan_en") in pins:
+                return True
+            drivers = [inst for inst, pin in pins if pin == "Y" and master(inst).startswith(BUFFERS)]
+            if not drivers:
+                return False
+            net = by_pin.get((drivers[0], "A"))
+        return False
 
     chains = []
     for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
