@@ -79,18 +79,24 @@ module prx_regs #(
   assign done   = req_level & ack_sync;
 
   // Raise the request, drop it with the acknowledge
-  always_ff @(posedge rclk) begin
+  // The request level clears asynchronously, because it powers up at random
+  // and gclk may leave reset before rclk has run: a synchronous clear would
+  // let the gclk side carry out a random access in that window.
+  always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
       req_level <= 1'b0;
+    end else if (done) begin
+      req_level <= 1'b0;
+    end else if (accept) begin
+      req_level <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (!rrst_n) begin
       ack_pulse <= 1'b0;
     end else begin
       ack_pulse <= done;
-      if (accept) begin
-        req_level <= 1'b1;
-      end
-      if (done) begin
-        req_level <= 1'b0;
-      end
     end
   end
 

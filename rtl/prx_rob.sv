@@ -22,13 +22,6 @@ module prx_rob (
   input  logic         ras_credit
 );
 
-  // The clock gates and the SRAM wrappers take scan_en alone, so test_mode has
-  // no use here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic test_mode_unused;
-  assign test_mode_unused = test_mode;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   logic [127:0] slot_skipped;
   logic [127:0] slot_ready;
   logic [127:0] skipped_next;
@@ -326,36 +319,42 @@ module prx_rob (
   );
 
   prx_sram_128x64 u_attr_lo (
-    .clk     (sram_clock),
-    .scan_en (scan_en),
-    .ren     (read_request),
-    .raddr   (read_slot),
-    .rdata   (attr_lo_word),
-    .wen     (beat_valid & ~beat_header),
-    .waddr   (beat_slot),
-    .wdata   (beat_data[63:0])
+    .clk       (sram_clock),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .ren       (read_request),
+    .raddr     (read_slot),
+    .rdata     (attr_lo_word),
+    .wen       (beat_valid & ~beat_header),
+    .waddr     (beat_slot),
+    .wdata     (beat_data[63:0])
   );
 
   prx_sram_128x64 u_attr_hi (
-    .clk     (sram_clock),
-    .scan_en (scan_en),
-    .ren     (read_request),
-    .raddr   (read_slot),
-    .rdata   (attr_hi_word),
-    .wen     (beat_valid & ~beat_header),
-    .waddr   (beat_slot),
-    .wdata   (beat_data[127:64])
+    .clk       (sram_clock),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .ren       (read_request),
+    .raddr     (read_slot),
+    .rdata     (attr_hi_word),
+    .wen       (beat_valid & ~beat_header),
+    .waddr     (beat_slot),
+    .wdata     (beat_data[127:64])
   );
 
   prx_sram_128x64 u_header (
-    .clk     (sram_clock),
-    .scan_en (scan_en),
-    .ren     (read_request),
-    .raddr   (read_slot),
-    .rdata   (header_word),
-    .wen     (beat_valid & beat_header),
-    .waddr   (beat_slot),
-    .wdata   (beat_data[63:0])
+    .clk       (sram_clock),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .ren       (read_request),
+    .raddr     (read_slot),
+    .rdata     (header_word),
+    .wen       (beat_valid & beat_header),
+    .waddr     (beat_slot),
+    .wdata     (beat_data[63:0])
   );
 
   // Send the attribute beat, then the header beat from the held read data

@@ -2,7 +2,9 @@
 
 module prx_sram_128x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        ren,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -11,13 +13,20 @@ module prx_sram_128x64 (
   input  logic [63:0] wdata
 );
 
-  // Hold both enables low during shift, because the shifting flops would
-  // otherwise drive random reads and writes into the macro.
+  logic access_open;
+
+  // Hold both enables low in reset and in test mode
+  // The enables come from registers that power up at random and that scan
+  // loads and captures freely, so either could drive a read and a write of
+  // one word in one cycle, which the macro leaves undefined. The reset
+  // input is asserted asynchronously, so the enables fall with the pin.
+  assign access_open = rst_n & ~test_mode & ~scan_en;
+
   fakeregfile_128x64 u_sram (
     .rclk      (clk),
     .wclk      (clk),
-    .ren_in    (ren & ~scan_en),
-    .wen_in    (wen & ~scan_en),
+    .ren_in    (ren & access_open),
+    .wen_in    (wen & access_open),
     .raddr_in  (raddr),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

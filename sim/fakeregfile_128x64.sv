@@ -28,26 +28,10 @@ module fakeregfile_128x64 (
     end
   end
 
-  logic armed;
-
-  initial begin
-    armed = 1'b0;
-  end
-
-  // Arm the collision check once both enables have been low at an edge
-  // The enables come from registers that hold any value at power-up until
-  // the synchronous reset has acted, so a collision before the controls were
-  // first quiet is power-up state, not operation.
-  always_ff @(posedge rclk) begin
-    if (!ren_in && !wen_in) begin
-      armed <= 1'b1;
-    end
-  end
-
   // The macro gives no defined data for a read and a write of one word in
   // one cycle, so the model stops the run there.
   always_ff @(posedge rclk) begin
-    if (armed && ren_in && wen_in && raddr_in == waddr_in) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_128x64 %m: read and write of word %0d in one cycle", raddr_in);
     end
   end
