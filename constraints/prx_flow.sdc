@@ -16,3 +16,9 @@ set_input_delay {*}$gclk_ports -min 0 [get_ports {scan_en test_mode}]
 # tester holds the clocks, so their setup at 741 ps is left out. Hold stays
 # checked.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# SRAM inputs
+# The macro has a typical view only, so its hold figure at the fast corner
+# is an estimate. Repair gives its inputs 10 ps more hold than the
+# registers get, through an uncertainty on its clock pins.
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name == wclk || name == rclk"]

@@ -10,6 +10,9 @@ file mkdir $reports
 
 # stitch the scan chains of the first placement
 source $::env(PNR_OUT)/scan/stitch.tcl
+
+# buffer the ports
+source $::env(PNR_FLOW)/port_buffers.tcl
 global_connect
 
 # keep signals on M2 to M7, since M8 and M9 carry the grid
