@@ -26,7 +26,7 @@ it low.
      - Function
    * - ``req_level``
      - ``rclk``
-     - ``rrst_n``, to 0
+     - ``rrst_n``, to 0, asynchronous
      - Request, 1 from acceptance until the acknowledge is seen
    * - ``hold_write``, ``hold_addr``, ``hold_wdata``
      - ``rclk``
@@ -161,13 +161,12 @@ Resets during an access
 Power-up
 --------
 
-The request level powers up at a random value and is cleared only by an
-``rclk`` edge in reset. Keep ``grst_n`` asserted until ``rclk`` has run at
-least one edge with ``rrst_n`` asserted, plus two ``gclk`` cycles. Otherwise a
-random access can be carried out from the unreset holding registers. The
-interface's start-up rule, which asserts both resets together and holds
-``rrst_n`` for four ``rclk`` cycles, meets this when both resets are released
-together.
+The request level powers up at a random value. ``rrst_n`` clears it
+asynchronously, so it is 0 from the moment the pin is asserted, whether or
+not ``rclk`` runs. ``grst_n`` and ``rrst_n`` can then be released in either
+order, and ``gclk`` can leave reset before ``rclk`` has had an edge: the
+``gclk`` side sees a request level of 0 and carries out nothing. The
+interface's start-up rule still asserts both resets together.
 
 Crossing paths
 --------------
