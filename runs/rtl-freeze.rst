@@ -39,3 +39,31 @@ The outline is frozen with the RTL. It is the bounding square of side
 utilization of the L-shaped core for the synthesized netlist at
 ``MAP_PERIOD`` 8 (standard cells, taps and macros, before the scan flops are
 swapped in), as the sizing record derives.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Commit
+   * - ``prx_sram_128x64`` holds both enables low while its domain's reset
+       is asserted and while ``test_mode`` is 1, as well as in shift
+     - Gate-level runs of the whole sign-off on run 009 saw a read and a
+       write of word 127 in one cycle from the all-ones start, before the
+       synchronous reset acted. Scan capture could drive the same collision.
+     - "Hold the SRAM enables low in reset and test mode, clear the
+       register request asynchronously"
+   * - The register port's ``rclk`` request level clears asynchronously with
+       ``rrst_n``
+     - The level powered up at random and was cleared only by an ``rclk``
+       edge, so ``grst_n`` could not be released first.
+     - The same commit
+
+Both changes keep the twelve testbench runs passing. Synthesis warns that a
+change of ``test_mode`` reaches the request level's asynchronous clear by
+two paths through the reset select, so a glitch can clear it. ``test_mode``
+changes only while the clocks are held, between test and functional use, so
+the glitch can at most drop a register access that no one waits for.
