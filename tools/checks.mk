@@ -7,7 +7,7 @@ include tools/synth.mk
 include tools/pnr.mk
 
 .PHONY: checks fourstate fourstate-rtl fourstate-synth fourstate-placed fourstate-bad slvt-share slvt-share-bad \
-  scan-netlist scan-shift scan-shift-bad rc-fit rc-fit-bad stage-margins stage-margins-bad ir-summary ir-summary-bad
+  scan-netlist scan-shift scan-shift-bad rc-fit rc-fit-bad stage-margins stage-margins-bad stage-margins-derive ir-summary ir-summary-bad
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_PYTHON ?= python3
@@ -185,22 +185,44 @@ CHECKS_STAGE_REPORTS = $(CHECKS_STAGE_PLACE) $(CHECKS_STAGE_CTS) $(CHECKS_STAGE_
 
 stage-margins: stage-margins-bad
 	$(call need,$(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING) $(CHECKS_ROUTED_DEF))
-	$(CHECKS_PYTHON) scripts/stage_margins.py --plan doc/plan.rst --stage place=$(CHECKS_STAGE_PLACE) \
-	  --stage cts=$(CHECKS_STAGE_CTS) --stage grt=$(CHECKS_STAGE_GRT) --signoff $(CHECKS_SIGNOFF_TIMING) \
-	  --layout $(CHECKS_ROUTED_DEF) --report $(CHECKS_DIR)/stage_margins.rpt
+	$(CHECKS_PYTHON) scripts/stage_margins.py check --plan doc/plan.rst --settings flow/pnr.toml \
+	  --stage place=$(CHECKS_STAGE_PLACE) --stage cts=$(CHECKS_STAGE_CTS) --stage grt=$(CHECKS_STAGE_GRT) \
+	  --signoff $(CHECKS_SIGNOFF_TIMING) --layout $(CHECKS_ROUTED_DEF) --report $(CHECKS_DIR)/stage_margins.rpt
+
+# Loss from each stage to sign-off, and the margins that it gives
+stage-margins-derive:
+	$(call need,$(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING))
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) scripts/stage_margins.py derive \
+	  --stage place=$(CHECKS_STAGE_PLACE) --stage cts=$(CHECKS_STAGE_CTS) --stage grt=$(CHECKS_STAGE_GRT) \
+	  --signoff $(CHECKS_SIGNOFF_TIMING) --run $(PNR_DIR) --report $(CHECKS_DIR)/stage_margins_derive.rpt
+
+# Each bad case must fail on its own rule, which the grep pattern names.
+# $(1) case, $(2) sign-off table, $(3) settings, $(4) pattern
+define stage_margins_case
+	@echo "stage-margins: $(CHECKS_SM_CASE) with $(2) and $(3), which must fail"
+	@if $(CHECKS_PYTHON) scripts/stage_margins.py check $(CHECKS_SM_ARGS) --settings $(CHECKS_SM_CASE)/$(3) \
+	  --signoff $(CHECKS_SM_CASE)/$(2) --report $(CHECKS_DIR)/stage-case/$(1).rpt > $(CHECKS_DIR)/stage-case/$(1).log; then \
+	  echo "stage-margins: the $(1) case passed"; exit 1; fi
+	@grep -E '$(4)' $(CHECKS_DIR)/stage-case/$(1).rpt || { echo "stage-margins: the $(1) case failed for another reason"; \
+	  cat $(CHECKS_DIR)/stage-case/$(1).log; exit 1; }
+endef
+
+CHECKS_SM_ARGS = --plan $(CHECKS_SM_CASE)/margins.rst $(foreach stage,place cts grt,--stage $(stage)=$(CHECKS_SM_CASE)/$(stage).tsv)
 
 stage-margins-bad:
 	@mkdir -p $(CHECKS_DIR)/stage-case
+	@echo "stage-margins: flow/pnr.toml against the specification's table"
+	$(CHECKS_PYTHON) scripts/stage_margins.py table --plan doc/plan.rst --settings flow/pnr.toml
 	@echo "stage-margins: $(CHECKS_SM_CASE) with signoff_pass.tsv, which must pass"
-	$(CHECKS_PYTHON) scripts/stage_margins.py --plan doc/plan.rst $(foreach stage,place cts grt,--stage $(stage)=$(CHECKS_SM_CASE)/$(stage).tsv) \
+	$(CHECKS_PYTHON) scripts/stage_margins.py check $(CHECKS_SM_ARGS) --settings $(CHECKS_SM_CASE)/pnr.toml \
 	  --signoff $(CHECKS_SM_CASE)/signoff_pass.tsv --report $(CHECKS_DIR)/stage-case/pass.rpt > $(CHECKS_DIR)/stage-case/pass.log
-	@echo "stage-margins: $(CHECKS_SM_CASE) with signoff_bad.tsv, which must fail"
-	@if $(CHECKS_PYTHON) scripts/stage_margins.py --plan doc/plan.rst $(foreach stage,place cts grt,--stage $(stage)=$(CHECKS_SM_CASE)/$(stage).tsv) \
-	  --signoff $(CHECKS_SM_CASE)/signoff_bad.tsv --report $(CHECKS_DIR)/stage-case/bad.rpt > $(CHECKS_DIR)/stage-case/bad.log; then \
-	  echo "stage-margins: the bad case passed"; exit 1; fi
-	@grep 'met the margin' $(CHECKS_DIR)/stage-case/bad.rpt || { echo "stage-margins: the bad case failed for another reason"; \
-	  cat $(CHECKS_DIR)/stage-case/bad.log; exit 1; }
-	@echo "stage-margins: the bad case failed, as it must"
+	@grep -E '^(place|cts|grt) ' $(CHECKS_DIR)/stage-case/pass.rpt
+	$(call stage_margins_case,loss,signoff_loss.tsv,pnr.toml,lost no more than)
+	$(call stage_margins_case,fail,signoff_fail.tsv,pnr.toml,met the margin with)
+	$(call stage_margins_case,few,signoff_few.tsv,pnr.toml,fewer than [0-9]+$$)
+	$(call stage_margins_case,table,signoff_pass.tsv,pnr_mismatch.toml,table gives [0-9]+ ps for place)
+	@echo "stage-margins: the bad cases failed, as they must"
 
 # Static IR drop per rail from sign-off's voltage files
 CHECKS_IR_DIR ?= $(CHECKS_SIGNOFF_DIR)/ir

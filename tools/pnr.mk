@@ -54,6 +54,7 @@ $(BUILD)/stamps/$(PNR_NAME)-floorplan.md5: $(PNR_FLOORPLAN_INPUTS)
 
 $(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def $(PNR_DIR)/power_sources.toml &: $(BUILD)/stamps/$(PNR_NAME)-floorplan.md5
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs $(PNR_DIR)/scan
+	$(PNR_PYTHON) scripts/stage_margins.py table --plan doc/plan.rst --settings flow/pnr.toml
 	$(PNR_PYTHON) flow/size_outline.py --netlist $(PNR_NETLIST) --top $(PNR_TOP) --lef $(PNR_LEFS) \
 	  --tap $(TECH_TAP_CELL) --report $(PNR_DIR)/reports/outline.rpt
 	$(PNR_PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(PNR_TOP) --lef $(PNR_LEFS) \
