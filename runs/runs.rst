@@ -27,6 +27,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 013    2026-12-20  signoff    61.0      0.0       2.5                             21,792.9
 014    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
 015    2026-12-20  signoff    38.4      0.0       -68.9                0         21,637.8
+016    2026-12-20  grt        39.1      0.0       5.3                            21,613.2
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -60,6 +61,10 @@ The records are:
 - Run 015, "Whole sign-off of run 009": the first whole sign-off run, its
   misses and what followed each. Its row gives sign-off's worst setup and
   hold slack over both modes and all corners.
+- Run 016, "Stage margins from sign-off slack": the slack lost from each
+  stage to sign-off on two routed layouts, the margins of 80, 70 and 25 ps
+  taken from it, and one table for the flow and the check. Its row is the
+  trial of those margins through global route.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
 - "RTL freeze": the frozen RTL and outline.
 
