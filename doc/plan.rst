@@ -135,8 +135,11 @@ Memories
 Each reorder buffer has three ``fakeregfile_128x64`` macros (1R1W, 128 words
 of 64 bits, 8.36 x 33.6 um, pins on one long edge on M4): ``u_attr_lo``,
 ``u_attr_hi`` and ``u_header``. A slot stores 192 bits. They are used only
-through ``prx_sram_128x64``, which holds both enables low while ``scan_en``
-is 1. The kit ships only a typical Liberty view, so the macros are timed with
+through ``prx_sram_128x64``, which holds both enables low while its domain's
+reset is asserted and while ``test_mode`` or ``scan_en`` is 1. The reset term
+matters at power-up, when the ROB registers that drive the enables hold any
+value until the synchronous reset acts, and the test term covers scan capture
+as well as shift. The kit ships only a typical Liberty view, so the macros are timed with
 a 10% derate and every figure that rests on them is an estimate. In functional
 mode a read and a write of the same slot in one cycle cannot happen, because a
 slot is written only after every raster has drained its previous token and the
@@ -165,6 +168,11 @@ Clocks, resets and modes
 Each domain has its own active-low reset, asserted asynchronously and
 released through ``prx_reset_sync``. Every other register resets
 synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+The exception is the register port's ``rclk`` request level, which
+``rrst_n`` clears asynchronously. It powers up at random, and a synchronous
+clear would wait for an ``rclk`` edge, so ``gclk`` could leave reset first and
+carry out a random access. With the asynchronous clear the two resets can be
+released in either order.
 ``prx_clock_gate`` ORs its domain's reset into the enable, so a synchronous
 reset reaches every gated register. ``src{s}_ready``, ``ras{r}_valid`` and
 ``reg_ack`` are forced low by the asynchronously asserted reset of their
@@ -265,6 +273,10 @@ Stage margins
 Each implementation stage closes setup with a fixed margin, so that an
 endpoint that meets its stage's margin still meets sign-off. The margin is
 what the later stages are expected to take away from that stage's estimate.
+The layout flow reads the margins from its settings (``setup_margin`` under
+``[place]``, ``[cts]`` and ``[route]`` in ``flow/pnr.toml``). Both the
+floorplan step and the stage margin check fail when those differ from this
+table.
 
 .. list-table::
    :header-rows: 1
@@ -273,20 +285,137 @@ what the later stages are expected to take away from that stage's estimate.
      - Setup margin
      - What it covers
    * - Placement
-     - 60 ps
-     - Clock skew and insertion spread once the tree is built (about 25 ps),
-       route detours against the placement estimate (about 20 ps), and
-       legalization and buffering after repair (about 15 ps)
+     - 80 ps
+     - Clock skew and insertion delay once the tree is built, port delays
+       that count from the tree, route detours, and the hold buffers of the
+       later stages
    * - Clock tree
-     - 35 ps
-     - Route detours (about 20 ps) and the difference between the global
-       route estimate and extraction (about 15 ps)
+     - 70 ps
+     - Route detours, hold buffers at global route, and the difference
+       between the global route estimate and extraction
    * - Global route
-     - 15 ps
-     - The difference between the global route estimate and extraction
+     - 25 ps
+     - Detailed routing against the global routes, and the difference
+       between the global route estimate and extraction
 
-These figures are the plan's estimates. They are checked against sign-off
-figures in the run records once a routed run exists.
+The margins are measured on routed layouts. The loss of an endpoint is its
+setup slack at the stage less its slack at sign-off (functional mode, slow
+corner), each taken as the worst over the pins of an instance. The loss
+grows with the slack that an endpoint has at the stage, because each later
+stage repairs the endpoints that fall under its own margin. An endpoint
+near the stage's worst slack therefore loses little, and one with 150 ps
+shows what the later stages take away when they leave it alone. Endpoints
+with several hundred ps to spare lose far more and still meet sign-off. Over
+all endpoints the 99.9th percentile of the loss from placement is 176 ps,
+set by the sources' ingress data registers, which have 239 ps or more at
+placement and lose about 140 ps once the port delays count from the built
+tree.
+
+Each margin is therefore the 99.9th percentile of the loss over the stage's
+tail, the 10% of endpoints with the least slack at that stage, rounded up to
+5 ps. The tail holds about 2,140 endpoints, so the percentile is the third
+worst loss and not the single worst. A tail of fewer than 1,000 endpoints
+cannot give it and is not judged. The stage margin check holds every routed
+run to the same rule: at least 99.9% of each stage's tail must lose no more
+than the margin, and no endpoint that met a margin may fail at sign-off.
+
+The margins were derived from two routed layouts of the flow with margins of
+0, 35 and 15 ps, timed by sign-off's slack checks (the stage margin record
+among the run records, run 016). Layout A has the committed RTL and layout
+B slightly changed RTL. The table takes the larger of the two, because the
+clock tree margin of layout A alone (65 ps) misses layout B's loss by
+0.1 ps. You repeat the derivation with ``scripts/stage_margins.py derive``
+on a routed run and its sign-off slack.
+
+.. list-table:: Loss from stage to sign-off in the tail, ps (run 016)
+   :header-rows: 1
+
+   * - Stage
+     - Layout
+     - Tail slack up to
+     - Median
+     - 99th percentile
+     - 99.9th percentile
+     - Worst
+   * - Placement
+     - A
+     - 186.6
+     - -0.5
+     - 47.0
+     - 79.8
+     - 80.4
+   * - Placement
+     - B
+     - 174.0
+     - 4.8
+     - 54.6
+     - 69.5
+     - 100.4
+   * - Clock tree
+     - A
+     - 174.1
+     - -1.8
+     - 45.6
+     - 60.1
+     - 72.6
+   * - Clock tree
+     - B
+     - 163.2
+     - 2.0
+     - 42.5
+     - 65.1
+     - 68.3
+   * - Global route
+     - A
+     - 154.4
+     - -7.4
+     - 6.7
+     - 22.0
+     - 23.5
+   * - Global route
+     - B
+     - 146.2
+     - -8.7
+     - 10.2
+     - 21.5
+     - 27.3
+
+The losses include the repair that the later stages made with the old
+margins. With the new margins the later stages repair less, and the losses
+can grow, so the margins must be derived again from the first routed run
+that uses them.
+
+Wire estimates
+~~~~~~~~~~~~~~
+
+Until extraction, the flow times with wire estimates. From placement to the
+clock tree they come from per-layer resistance and capacitance, and at
+global route from the global routes with the platform's extraction rules.
+The capacitance estimate from global routes must lie within 10% of the
+extracted capacitance for 95% of the nets compared, which are defined as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Definition
+   * - Extraction
+     - OpenROAD's extraction of the final DEF with the platform's rules, the
+       extractor that sign-off's timing runs
+   * - Estimate
+     - The estimate from the global routes that the final layout keeps,
+       the ECO's reroutes included, made with the global route stage's
+       set-up, so that both sides hold the same netlist
+   * - Capacitance of a net
+     - The sum of the ground and coupling capacitance in the net's own
+       section of each SPEF, each coupling counted once for the net, which
+       must equal the section's total. Pin capacitance is left out on both
+       sides.
+   * - Nets compared
+     - Every net whose routed wire is longer than 20 um, measured along the
+       centre lines of the DEF's wire paths on all layers. A net missing
+       from either side counts as outside the 10%.
 
 Size
 ----
