@@ -140,39 +140,58 @@ scan-shift-bad: scan-netlist $(CHECKS_CELLS)
 	  { echo "scan-shift: the macro written in shift was not seen"; exit 1; }
 	@echo "scan-shift: the cut chain and the macro written in shift failed, as they must"
 
-# Per-layer R and C fitted to extraction of the routed design
+# Per-layer R and C fitted to extraction on the routed layout's global routes,
+# and the estimate from those routes against extraction
 CHECKS_RC := $(CHECKS_DIR)/rc
 CHECKS_RC_CASE := tests/cases/checks_rc_fit
 CHECKS_ROUTED_DEF ?= $(firstword $(wildcard $(PNR_DIR)/prx.final.def) $(PNR_DIR)/route.def)
+CHECKS_ROUTED_ODB ?= $(patsubst %.def,%.odb,$(CHECKS_ROUTED_DEF))
 CHECKS_GRT_SPEF ?= $(PNR_DIR)/reports/grt_estimate.spef
 CHECKS_FLOW_RC ?= $(PNR_RC_TCL)
 CHECKS_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+CHECKS_RC_SOURCE ?=
 
+# The global route stage's own estimate is reported where it exists. Its nets
+# can differ from the routed ones after the ECO, so the check judges the
+# estimate made again from the global routes that the routed layout keeps.
 rc-fit: rc-fit-bad
-	$(call need,$(CHECKS_ROUTED_DEF) $(CHECKS_GRT_SPEF) $(CHECKS_FLOW_RC) $(CHECKS_RCX_RULES))
+	$(call need,$(CHECKS_ROUTED_DEF) $(CHECKS_ROUTED_ODB) $(CHECKS_FLOW_RC) $(CHECKS_RCX_RULES))
 	@mkdir -p $(CHECKS_RC)
+	rm -f $(CHECKS_RC)/global_routes.txt $(CHECKS_RC)/estimate_*.spef
 	set -o pipefail; $(CHECKS_OPENROAD) -python -no_init -threads $(CHECKS_THREADS) -exit scripts/rc_fit.py extract \
 	  $(addprefix --lef ,$(CHECKS_SCAN_LEFS)) --def $(CHECKS_ROUTED_DEF) --rules $(CHECKS_RCX_RULES) \
 	  --threads $(CHECKS_THREADS) --out $(CHECKS_RC) 2>&1 | tee $(CHECKS_RC)/extract.log
-	$(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC)/wires.tsv --extracted $(CHECKS_RC)/extracted.spef \
-	  --estimate $(CHECKS_GRT_SPEF) --flow-rc $(CHECKS_FLOW_RC) --layer-rc $(CHECKS_RC)/layer_rc.tcl --report $(CHECKS_RC)/rc_fit.rpt
+	set -o pipefail; PNR_THREADS=$(CHECKS_THREADS) PNR_RCX_RULES=$(CHECKS_RCX_RULES) RC_LAYOUT=$(abspath $(CHECKS_ROUTED_ODB)) \
+	  RC_OUT=$(abspath $(CHECKS_RC)) $(PNR_LAYPNR) -exit scripts/rc_estimate.tcl 2>&1 | tee $(CHECKS_RC)/estimate.log
+	$(CHECKS_PYTHON) scripts/rc_fit.py routes --segments $(CHECKS_RC)/global_routes.txt --out $(CHECKS_RC)/routes.tsv
+	$(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC)/wires.tsv --routes $(CHECKS_RC)/routes.tsv \
+	  --extracted $(CHECKS_RC)/extracted.spef --estimate $(CHECKS_RC)/estimate_slow.spef \
+	  $(if $(wildcard $(CHECKS_GRT_SPEF)),--stage-estimate $(CHECKS_GRT_SPEF)) --flow-rc $(CHECKS_FLOW_RC) \
+	  $(if $(CHECKS_RC_SOURCE),--source "$(CHECKS_RC_SOURCE)") --layer-rc $(CHECKS_RC)/layer_rc.tcl --report $(CHECKS_RC)/rc_fit.rpt
+
+# $(1) case, $(2) extraction, $(3) estimate
+CHECKS_RC_FIT_CASE = $(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC_CASE)/wires.tsv \
+  --routes $(CHECKS_RC_CASE)/routes.tsv --extracted $(CHECKS_RC_CASE)/$(2) --estimate $(CHECKS_RC_CASE)/$(3) \
+  --flow-rc $(CHECKS_RC_CASE)/flow_rc.tcl --layer-rc $(CHECKS_DIR)/rc-case/layer_rc_$(1).tcl \
+  --report $(CHECKS_DIR)/rc-case/$(1).rpt > $(CHECKS_DIR)/rc-case/$(1).log
 
 rc-fit-bad:
 	@mkdir -p $(CHECKS_DIR)/rc-case
 	@echo "rc-fit: $(CHECKS_RC_CASE) with estimate_pass.spef, which must pass"
-	$(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC_CASE)/wires.tsv --extracted $(CHECKS_RC_CASE)/extracted.spef \
-	  --estimate $(CHECKS_RC_CASE)/estimate_pass.spef --flow-rc $(CHECKS_RC_CASE)/flow_rc.tcl \
-	  --layer-rc $(CHECKS_DIR)/rc-case/layer_rc.tcl --report $(CHECKS_DIR)/rc-case/pass.rpt > $(CHECKS_DIR)/rc-case/pass.log
-	@grep -E '^(fit R|M[1-7] )' $(CHECKS_DIR)/rc-case/pass.rpt
+	$(call CHECKS_RC_FIT_CASE,pass,extracted.spef,estimate_pass.spef)
+	@grep -E '^(fit R|per-layer estimate|nets over)' $(CHECKS_DIR)/rc-case/pass.rpt
 	@echo "rc-fit: $(CHECKS_RC_CASE) with estimate_bad.spef, which must fail"
-	@if $(CHECKS_PYTHON) scripts/rc_fit.py fit --wires $(CHECKS_RC_CASE)/wires.tsv --extracted $(CHECKS_RC_CASE)/extracted.spef \
-	  --estimate $(CHECKS_RC_CASE)/estimate_bad.spef --flow-rc $(CHECKS_RC_CASE)/flow_rc.tcl \
-	  --layer-rc $(CHECKS_DIR)/rc-case/layer_rc_bad.tcl --report $(CHECKS_DIR)/rc-case/bad.rpt > $(CHECKS_DIR)/rc-case/bad.log; then \
+	@if $(call CHECKS_RC_FIT_CASE,bad,extracted.spef,estimate_bad.spef); then \
 	  echo "rc-fit: the bad estimate passed"; exit 1; fi
 	@grep -q '^result FAIL' $(CHECKS_DIR)/rc-case/bad.rpt || { echo "rc-fit: the bad case stopped without its verdict"; \
 	  cat $(CHECKS_DIR)/rc-case/bad.log; exit 1; }
 	@grep '^nets over' $(CHECKS_DIR)/rc-case/bad.rpt
-	@echo "rc-fit: the bad estimate failed, as it must"
+	@echo "rc-fit: $(CHECKS_RC_CASE) with extracted_bad_total.spef, which must fail"
+	@if $(call CHECKS_RC_FIT_CASE,bad_total,extracted_bad_total.spef,estimate_pass.spef); then \
+	  echo "rc-fit: an extraction whose totals leave out coupling passed"; exit 1; fi
+	@grep 'but its ground and coupling capacitance add up to' $(CHECKS_DIR)/rc-case/bad_total.log || \
+	  { echo "rc-fit: the bad total case failed for another reason"; cat $(CHECKS_DIR)/rc-case/bad_total.log; exit 1; }
+	@echo "rc-fit: the bad cases failed, as they must"
 
 # Stage setup margins against sign-off endpoint slack
 CHECKS_SM_CASE := tests/cases/checks_stage_margins
@@ -255,7 +274,7 @@ CHECKS_STRICT ?= 0
 CHECKS_NEEDS_fourstate = $(CHECKS_SYNTH_NETLIST) $(CHECKS_SCAN_DEF)
 CHECKS_NEEDS_slvt-share = $(CHECKS_SLVT_DESIGN)
 CHECKS_NEEDS_scan-shift = $(CHECKS_SCAN_DEF) $(CHECKS_SCAN_CHAINS)
-CHECKS_NEEDS_rc-fit = $(CHECKS_ROUTED_DEF) $(CHECKS_GRT_SPEF)
+CHECKS_NEEDS_rc-fit = $(CHECKS_ROUTED_DEF) $(CHECKS_ROUTED_ODB)
 CHECKS_NEEDS_stage-margins = $(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING)
 CHECKS_NEEDS_ir-summary = $(CHECKS_IR_DIR)
 
