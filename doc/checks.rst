@@ -27,11 +27,14 @@ on a bad input that is kept in ``tests/cases``.
      - Every chain, every bit
    * - ``rc-fit``
      - Per-layer R and C for M1 to M7 fitted to extraction, and the
-       global-route capacitance estimate against extraction
-     - 95% of nets over 20 um within 10%
+       capacitance estimate from the routed layout's global routes against
+       extraction
+     - The specification's (Timing, Wire estimates)
    * - ``stage-margins``
-     - No endpoint that met its stage's setup margin fails at sign-off
-     - None
+     - Setup slack lost from each stage to sign-off, in the stage's tail of
+       least-slack endpoints, and the flow's margins against the
+       specification's table
+     - 99.9% of the tail within the margin, no endpoint that met it failing
    * - ``ir-summary``
      - Worst static IR drop on each rail, from sign-off's voltage files
      - 3% of the supply
@@ -71,8 +74,14 @@ at another run with its variable, for example
    * - ``CHECKS_ROUTED_DEF``
      - ``build/pnr/prx.final.def``, else ``route.def``
      - ``rc-fit``
+   * - ``CHECKS_ROUTED_ODB``
+     - The database beside ``CHECKS_ROUTED_DEF`` (``prx.final.odb``)
+     - ``rc-fit``
    * - ``CHECKS_GRT_SPEF``
-     - ``build/pnr/reports/grt_estimate.spef``
+     - ``build/pnr/reports/grt_estimate.spef``, reported where it exists
+     - ``rc-fit``
+   * - ``CHECKS_FLOW_RC``
+     - ``build/pnr/layer_rc.tcl``, the flow's wire values
      - ``rc-fit``
    * - ``CHECKS_STAGE_PLACE``, ``_CTS``, ``_GRT``
      - ``build/pnr/reports/place_endpoints.tsv``, ``cts_endpoints.tsv``,
@@ -162,55 +171,147 @@ for each shift cycle), so the run fails (``make scan-shift-bad``).
 RC fit
 ------
 
-``scripts/rc_fit.py extract`` runs inside OpenROAD's Python on the routed
-DEF. It writes each net's routed length on every layer and its vias by cut
-layer, and extracts the parasitics with the platform's
-``rcx_patterns.rules``. ``scripts/rc_fit.py fit`` then fits per-layer R and C
-to the extracted totals by least squares with no negative value, compares
-them with the flow's ``set_layer_rc`` values, and writes the fitted values as
-``build/checks/rc/layer_rc.tcl``. Finally it compares the total capacitance
-of the global-route estimate with extraction on every net longer than 20 um.
-At least 95% of them must lie within 10%.
+The check holds the flow's wire estimate at global route to extraction, as
+the specification defines the comparison (Timing, Wire estimates). It runs
+four steps into ``build/checks/rc``:
 
-The global-route estimate comes from the layout flow's global route stage,
-which writes it with ``estimate_parasitics -global_routing -spef_file``,
-because global routes are not kept in a DEF.
+1. ``scripts/rc_fit.py extract`` runs inside OpenROAD's Python on the routed
+   DEF. It writes each net's routed length on every layer and its vias by
+   cut layer (``wires.tsv``), and extracts the parasitics with the
+   platform's ``rcx_patterns.rules`` (``extracted.spef``).
+2. ``scripts/rc_estimate.tcl`` runs in the router on the routed layout's
+   database (``prx.final.odb``). It writes the global routes that the
+   database keeps (``global_routes.txt``) and estimates from them with the
+   global route stage's set-up (``estimate_slow.spef``). The routes include
+   the ECO's reroutes, so the estimate covers exactly the routed netlist.
+3. ``scripts/rc_fit.py routes`` turns the global routes into per-layer
+   lengths and vias by cut layer (``routes.tsv``).
+4. ``scripts/rc_fit.py fit`` compares, fits and judges, and writes
+   ``rc_fit.rpt`` and ``layer_rc.tcl``.
+
+.. list-table:: Contents of the report
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - Global routes against routed wires
+     - Length on each layer and vias on each cut layer, summed over the nets
+       that are compared, and the nets whose global route is over 1.5 times
+       their routed wire
+   * - Fit
+     - Per-layer and via capacitance fitted to the global routes, per-layer
+       and via resistance fitted to the routed wires, both by least squares
+       with no negative value, beside the flow's values
+   * - Per-layer estimate
+     - The flow's ``set_layer_rc`` capacitance (``CHECKS_FLOW_RC``) applied
+       to the global routes, and the fitted values applied to the same
+       layout, against extraction
+   * - Global route stage
+     - The stage's own estimate (``grt_estimate.spef``), where it exists.
+       After an ECO that repairs, some of its nets are not in the routed
+       netlist.
+   * - Estimate
+     - The estimate of step 2 against extraction, which decides the result
+
+Capacitance is fitted to the global routes, because an estimate sees only
+those. Resistance is fitted to the routed wires, because extraction gives
+each layer a fixed resistance per micron, and a fit to the global routes
+would fold their length and layer errors into the metal. The technology LEF
+gives the vias no resistance, so this extraction takes them as shorts, and
+the fitted via resistance means nothing. The check fails,
+rather than reads on, when a net's ``*D_NET`` total in either SPEF differs
+from the sum of its ground and coupling lines by more than 0.1% (0.001 fF
+at least), and when a file or a section is missing.
+
+The flow's per-layer values, ``flow/layer_rc.tcl``, are ``layer_rc.tcl``
+from one layout, made with ``CHECKS_RC_SOURCE`` naming that layout's run
+record, for example::
+
+    make rc-fit CHECKS_RC_SOURCE="the layout of run 017"
+    cp build/checks/rc/layer_rc.tcl flow/layer_rc.tcl
+
+The layout flow takes only their per-layer lines, after the kit's own
+values. With the extraction rules in force the global route stage's
+estimate does not use them, so they serve the clock tree's wire values and
+the estimates of a router that takes no rules. Check fitted values on a
+layout other than the one they came from, with ``CHECKS_FLOW_RC`` pointing
+at them.
 
 The test input ``tests/cases/checks_rc_fit`` holds 160 synthetic nets made by
-its ``make_case.py``. The fit finds the resistance used to make them exactly
-and the capacitance within 1%. With ``estimate_pass.spef`` all nets lie
-within 10% and the check passes. ``estimate_bad.spef`` misses 32 of the 160
-nets by 18%, so 80.0% lie within 10% and the check fails (``make
-rc-fit-bad``).
+its ``make_case.py``, with global routes within 10% of the routed wires on
+each layer and one global route three times as long. Its extraction splits
+each net's capacitance into ground lines and one coupling to a pair net.
+The fit finds the resistance used to make the nets exactly and the per-layer
+capacitance within 1.2%. Via capacitance is found only roughly, because it
+is small against the 2% noise on each net. ``make rc-fit-bad`` runs three
+cases. With ``estimate_pass.spef`` every long net lies within 10% and the
+check passes. ``estimate_bad.spef`` misses 31 of the 157 long nets by 18%,
+so 80.25% lie within 10% and the check fails. ``extracted_bad_total.spef``
+leaves the coupling out of every fourth net's ``*D_NET`` total, and the
+check stops on the first such net.
 
 Stage margins
 -------------
 
 ``scripts/stage_margins.py`` reads the setup margin of each stage from the
-specification (Timing, Stage margins), which gives 60 ps at placement, 35 ps
-at clock tree and 15 ps at global route. For each stage it reads the slack of
-every setup endpoint that the layout flow writes, and sign-off's endpoint
-slack of the functional mode at the slow corner
-(``timing/func/SS/sta.tsv``). Endpoints are matched by instance or port, with
-the worst slack over an instance's pins. The check fails when an endpoint
-that met a stage's margin has negative slack at sign-off, or when an
-endpoint that fails at sign-off is missing from a stage's table. The report
-also gives, for each stage, the worst and median change of slack up to
-sign-off and the margin that would have caught every sign-off failure.
+specification (Timing, Stage margins). It first compares them with the
+``setup_margin`` keys of ``flow/pnr.toml`` (``[place]``, ``[cts]`` and
+``[route]``), which the layout stages use, and fails on any difference. The
+floorplan step makes the same comparison, so no layout starts with other
+margins.
 
-Each stage's table has a header line and one endpoint a line::
+For each stage the check reads the slack of every setup endpoint that the
+layout flow writes, and sign-off's endpoint slack of the functional mode at
+the slow corner (``timing/func/SS/sta.tsv``). Endpoints are matched by
+instance or port, with the worst slack over an instance's pins. A stage
+passes when its tail meets the specification's rule (Timing, Stage margins)
+and every endpoint that fails at sign-off is in the stage's table.
+
+The report gives, for each stage, how many shared endpoints met the margin,
+how many of the tail stayed within it, and the tail's loss at the 99.9th
+percentile::
+
+    stage  margin_ps  shared  met_margin  tail  tail_within_margin  tail_loss_p99.9  ...
+    place       60.0   10000        9681  1000                1000             48.4  ...
+
+Each stage's table has a header line and one endpoint a line, and lines that
+start with ``#`` are skipped::
 
     endpoint	slack_ps
     u_hub.admit_q[0]$_SDFF_PP0_/D	120.0
 
-A path report of ``report_checks`` is read too. An endpoint that it leaves
-out then counts as having at least the slack of the last path in its group,
-and the check fails where that bound cannot decide.
+``make stage-margins-derive``, with the same variables, prints the loss
+distribution of each stage and the margins that it gives, as the
+specification derives them.
 
-The test input ``tests/cases/checks_stage_margins`` has six endpoints. With
-``signoff_bad.tsv`` a crossbar register that met every margin (61, 36 and
-16 ps) fails at sign-off with -3 ps, and the check fails (``make
-stage-margins-bad``).
+The test input ``tests/cases/checks_stage_margins`` is written by its
+``make_case.py``: 10,000 endpoints, margins of 60, 35 and 15 ps in its own
+``margins.rst``, and sign-off tables for one pass and four bad cases. ``make
+stage-margins-bad`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sign-off table and settings
+     - Result
+   * - Pass
+     - ``signoff_pass.tsv``, ``pnr.toml``
+     - Pass
+   * - Loss
+     - ``signoff_loss.tsv``: 20 endpoints of the placement tail lose 80 ps
+       and still meet sign-off
+     - Fail, 980 of 1,000 tail endpoints within the margin
+   * - Fail
+     - ``signoff_fail.tsv``: ``r9020`` met every margin and fails with -3 ps
+     - Fail, ``r9020 met the margin``
+   * - Few
+     - ``signoff_few.tsv``: 300 endpoints
+     - Fail, 30 endpoints in the tail, fewer than 1,000
+   * - Table
+     - ``signoff_pass.tsv``, ``pnr_mismatch.toml`` with a placement margin
+       of 0
+     - Fail, the settings differ from the table
 
 IR drop per rail
 ----------------

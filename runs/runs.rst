@@ -28,6 +28,8 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 014    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
 015    2026-12-20  signoff    38.4      0.0       -68.9                0         21,637.8
 016    2026-12-20  grt        39.1      0.0       5.3                            21,613.2
+017    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
+018    2026-12-20  final      34.8      0.0       7.3        0         0         21,708.9
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -65,6 +67,11 @@ The records are:
   stage to sign-off on two routed layouts, the margins of 80, 70 and 25 ps
   taken from it, and one table for the flow and the check. Its row is the
   trial of those margins through global route.
+- Run 017, "Global routes against routed wires": the global routes of the
+  routed netlist beside its wires, the check judging the estimate from the
+  final database, and what limits the estimate.
+- Run 018, "Per-layer values fitted on global routes": capacitance fitted
+  to the global routes of one layout and checked on two others.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
 - "RTL freeze": the frozen RTL and outline.
 
@@ -72,6 +79,9 @@ Runs 007 and 008 continue the placement of run 006. Overflow counts the
 gcell edges over their real capacity (run 007 had 325 over the adjusted
 capacity, all within what the adjustments hold back). Run 008 routed the
 global routes of run 007 in detail and was not timed.
+
+Run 017's row is layout A of run 016, built from the committed flow, and
+run 018's row is layout C, the committed flow with placement seed 2.
 
 Run 011 repeated the clock tree stage on the placement of run 009's netlist
 in trial sessions, and its row is the chosen trial. Run 012 estimated the
