@@ -48,6 +48,7 @@ proc port_is_buffered {net} {
 # Buffer every signal port that meets logic, and split shared ties
 set block [ord::get_db_block]
 set port_buffers 0
+set kept_cells 0
 set split_ties 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -59,7 +60,13 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT"} {
     incr split_ties [split_constant_output $bterm]
   }
-  if {[port_is_buffered $net]} { continue }
+  # Keep a port's own buffer or inverter from the repairs too. Timing repair
+  # merged the inverters at src*_ready into the gates before them.
+  if {[port_is_buffered $net]} {
+    set_dont_touch [[[lindex [$net getITerms] 0] getInst] getName]
+    incr kept_cells
+    continue
+  }
 
   set name [string map {[ _ ] {}} $port]
   if {[$bterm getIoType] eq "INPUT"} {
@@ -73,4 +80,4 @@ foreach bterm [$block getBTerms] {
   set_dont_touch $buffer
   incr port_buffers
 }
-puts "port buffers: $port_buffers inserted, $split_ties constant outputs given their own tie"
+puts "port buffers: $port_buffers inserted, $kept_cells kept, $split_ties constant outputs given their own tie"
