@@ -10,6 +10,8 @@ include tools/pnr.mk
 # Thread counts are pinned, so that runs repeat exactly.
 ROUTE_THREADS := 8
 ROUTE_SIGNOFF_JOBS := 4
+# --record renews runs/signoff.csv from the run
+SIGNOFF_RECORD ?=
 
 ROUTE_KLAYOUT_PYTHON ?= python3
 ROUTE_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -125,17 +127,21 @@ $(PNR_DIR)/prx_routed.png: $(BUILD)/stamps/$(PNR_NAME)-picture-final.md5
 	  $(PNR_OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/logs/picture_final.log
 	@test -s $@ && test $$(stat -c %s $@) -lt 307200 || { echo "picture: $@ missing or over 300 KB"; exit 1; }
 
-picture-final: $(PNR_DIR)/prx_routed.png
+# Overview of the floorplan: outline, notch, macros and pins by group
+$(PNR_DIR)/prx_overview.png: $(BUILD)/stamps/$(PNR_NAME)-picture-final.md5 flow/overview.py
+	$(PNR_PYTHON) flow/overview.py --def $(PNR_DIR)/prx.final.def --macro-lef $(TECH_MACRO_LEF) --out $@
+
+picture-final: $(PNR_DIR)/prx_routed.png $(PNR_DIR)/prx_overview.png
 
 # Everything from synthesis to GDS, the whole sign-off, then the project's own
 # checks, which run even when sign-off fails
 signoff:
 	$(MAKE) synth
-	$(MAKE) final picture-final
+	$(MAKE) final picture-final views check-floorplan
 	@mkdir -p $(PNR_DIR)/logs
-	set -o pipefail; $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
+	set -o pipefail; $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
 	  echo $$? > $(PNR_DIR)/logs/signoff.status
-	$(if $(wildcard tools/checks.mk),$(MAKE) checks,@echo "signoff: no project checks defined")
+	$(MAKE) checks CHECKS_STRICT=1
 	@test "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
 
 endif
