@@ -1,0 +1,828 @@
+Sagamore-PRX integration
+========================
+
+Sagamore-PRX (``prx``) is delivered to the chip as a hard block: a routed,
+flat ASAP7 layout on an L-shaped outline, the bounding square of side
+210.06 um with its north-east quadrant left out. The quadrant is kept for the
+front end's primitive distributor. The block takes primitives from the eight
+geometry engines on its west edge and hands them to the eight raster engines
+on its south edge. Its register port, clocks and resets face the notch. The
+ports and registers themselves are specified in *Sagamore-PRX interface*,
+and the design behind them in *Sagamore-PRX specification*.
+
+Unless a figure names another run, the figures on this page come from one
+layout: the final DEF with MD5 ``516fc741ca1b``, built by the committed flow on
+2026-12-20 from the synthesized netlist with MD5 ``5c8902f2398c``, and its
+views built from it by ``make views``. That layout was built before the RTL
+change that clears the register request with ``rrst_n`` and holds the SRAM
+enables low in reset and test mode (see Resets and Scan and test mode).
+Rebuild the views, and the tables below that come from them, on the layout
+that you take over.
+
+Views
+-----
+
+``make views`` writes the views of the final layout in ``build/pnr`` into
+``build/views``. It reads the layout as it lies and never starts the layout
+flow, so run ``make final`` first. It runs again only when the content of
+the layout, the constraints or its scripts changes, and it took 3 to 4
+minutes on 2 threads. ``make signoff`` builds the views after the final
+layout. Point ``PNR_DIR`` and ``VIEWS_DIR`` at other folders to make the
+views of a copy of the layout. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``prx.gds``
+     - The layout, merged with the kit's cell layouts (a copy of
+       ``prx.final.gds``). The 24 register-file macros stay empty cells,
+       because the kit has no layout of them.
+     - The layout flow, with KLayout
+   * - ``prx.lef``
+     - Abstract: outline, every signal pin on its layer, obstructions on M1
+       to M7 and V1 to V6, and the M8 and M9 supply straps with a bump port
+       at each feed point as the pins ``VDD`` and ``VSS``
+     - The router's abstract writer, redrawn on the L outline by
+       ``flow/views_lef.py``
+   * - ``prx_SS.lib``, ``prx_FF.lib``
+     - Timing models of the routed and extracted block, functional mode,
+       one corner each
+     - The router's model writer (``flow/views_model.tcl``)
+   * - ``prx.v``
+     - Netlist without taps, fillers and decaps, for timing and equivalence
+     - The router (``flow/views_layout.tcl``)
+   * - ``prx.lvs.v``
+     - Netlist with every instance, taps, fillers and decaps included, and
+       the supply connections, for LVS
+     - The router (``flow/views_layout.tcl``)
+   * - ``prx_SS.spef``, ``prx_TT.spef``, ``prx_FF.spef``
+     - Parasitics of the routed layout
+     - OpenROAD's extractor with the kit's rules (``flow/views_extract.tcl``)
+   * - ``prx_func.sdc``, ``prx_shift.sdc``
+     - Stand-alone constraints of each mode
+     - ``flow/views_sdc.tcl``, from ``constraints/`` and the layout's clock
+       arrivals
+   * - ``pins.rst``
+     - The pin table of this page, from the DEF
+     - ``flow/views_pins.py``
+   * - ``views.sha256``, ``layout.sha256``
+     - Checksums of the views and of the layout files that they were built
+       from
+     - ``make views``
+
+The kit's extraction rules hold one model for every corner, so the three
+SPEF files hold the same parasitics. The extractor takes the kit's via
+resistance (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3
+on V8), as sign-off does. The router's own extractor gave 8.8% more total
+capacitance than sign-off's on this layout, so OpenROAD's extractor is used
+instead. Its SPEF is the same as sign-off's but for the date line.
+
+The constraints are the working ones, with every variable and expression
+filled in. Sign-off's helper for the mean clock arrival is replaced by the
+register that lies nearest the mean arrival at both corners, taken from the
+layout's clock arrival table (``reports/final_clock_arrivals.tsv``), so the
+files read in any timer without the sign-off installation. Each port budget
+is a plain ``set_input_delay`` or ``set_output_delay`` with that register's
+clock pin as ``-reference_pin``, and each file ends with
+``set_propagated_clock [all_clocks]``.
+
+Outline and notch
+-----------------
+
+The outline is the polygon (0, 0), (0, 210.06), (105.03, 210.06),
+(105.03, 105.03), (210.06, 105.03), (210.06, 0) in um: 33,094 um2 of block
+and 11,031 um2 of notch. The notch is the square from (105.03, 105.03) to
+(210.06, 210.06). No shape of the block lies inside it on any layer of the
+kit's layer map, and the pins on its edge stop 0.1 um short of it.
+
+The abstract's ``SIZE`` is the bounding square, since LEF gives a block's
+size as a rectangle. The kit's technology LEF has its ``OVERLAP`` layer
+commented out, so the abstract cannot carry an overlap shape either.
+Instead the notch is open in the abstract: every obstruction is one
+polygon on the L outline, and no pin or supply shape lies in the notch. A
+router therefore sees the notch as free on every layer. A placer that takes
+the macro's ``SIZE`` as a blockage keeps cells out of the notch. Place the
+distributor's cells there with a region of their own, or remove the
+placement blockage over the notch once the block is placed.
+
+The primitive distributor may use the whole notch: its cells, its routing on
+M1 to M9, its share of the parent's grid and its own bumps. Keep each
+layer's spacing to the block's edge, where the clocks, resets and register
+port have pins on M4 and M6 (see Pins). The block's M9 straps stop at
+y = 104.03 um in the south arm and its M8 straps at x = 102.332 um in the
+west arm, 1.0 um and 2.7 um short of the notch, so the parent's grid in the
+notch does not touch the block's.
+
+The GDS carries the outline on the kit's die area layer (235/0). It also
+carries the DEF's 17 placement blockages on layer 31/0, which is outside the
+kit's layer map. One of them covers the notch. Leave that layer out when you
+merge the block, or map it to a layer that your checks ignore.
+
+Pins
+----
+
+Every signal pin is a stub 0.4 um long at the edge, 0.024 um wide on M4 and
+M5 and 0.032 um on M6 and M7. Source ports use M4 and M6 on the west edge,
+with source 0 at the north. Raster ports use M5 and M7 on the south edge,
+east of the source strip, with raster 0 at the west. The register port,
+clocks and resets use M4 and M6 on the notch's east-facing edge, with
+``gclk`` at its south end. The test ports use M5 and M7 on the north edge of
+the west arm. The table was generated by ``flow/views_pins.py`` from the
+final DEF. Spacing is the distance between the centres of neighbouring pins
+on any layer, and the pitch that between neighbours on one layer.
+
+.. Generated by flow/views_pins.py from the final DEF (MD5 516fc741ca1b); do not edit.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+     - Spacing, median and least (um)
+     - Same-layer pitch (um)
+   * - west edge
+     - ``src7_data``, ``src7_ready``, ``src7_side``, ``src7_valid``
+     - 162
+     - M4, M6
+     - y 3.084 to 28.432
+     - 0.156, 0.108
+     - 0.320
+   * - west edge
+     - ``src6_data``, ``src6_ready``, ``src6_side``, ``src6_valid``
+     - 162
+     - M4, M6
+     - y 28.572 to 53.968
+     - 0.156, 0.108
+     - 0.320
+   * - west edge
+     - ``src5_data``, ``src5_ready``, ``src5_side``, ``src5_valid``
+     - 162
+     - M4, M6
+     - y 54.108 to 79.440
+     - 0.156, 0.108
+     - 0.320
+   * - west edge
+     - ``src4_data``, ``src4_ready``, ``src4_side``, ``src4_valid``
+     - 162
+     - M4, M6
+     - y 79.596 to 104.976
+     - 0.156, 0.108
+     - 0.320
+   * - west edge
+     - ``src3_data``, ``src3_ready``, ``src3_side``, ``src3_valid``
+     - 162
+     - M4, M6
+     - y 105.132 to 130.448
+     - 0.156, 0.108
+     - 0.320
+   * - west edge
+     - ``src2_data``, ``src2_ready``, ``src2_side``, ``src2_valid``
+     - 162
+     - M4, M6
+     - y 130.620 to 155.984
+     - 0.156, 0.108
+     - 0.320
+   * - west edge
+     - ``src1_data``, ``src1_ready``, ``src1_side``, ``src1_valid``
+     - 162
+     - M4, M6
+     - y 156.108 to 181.456
+     - 0.156, 0.108
+     - 0.320
+   * - west edge
+     - ``src0_data``, ``src0_ready``, ``src0_side``, ``src0_valid``
+     - 162
+     - M4, M6
+     - y 181.644 to 206.992
+     - 0.156, 0.108
+     - 0.320
+   * - south edge
+     - ``ras0_credit``, ``ras0_data``, ``ras0_side``, ``ras0_valid``
+     - 162
+     - M5, M7
+     - x 38.220 to 57.424
+     - 0.116, 0.068
+     - 0.240
+   * - south edge
+     - ``ras1_credit``, ``ras1_data``, ``ras1_side``, ``ras1_valid``
+     - 162
+     - M5, M7
+     - x 59.580 to 78.800
+     - 0.116, 0.068
+     - 0.240
+   * - south edge
+     - ``ras2_credit``, ``ras2_data``, ``ras2_side``, ``ras2_valid``
+     - 162
+     - M5, M7
+     - x 80.892 to 100.112
+     - 0.116, 0.068
+     - 0.240
+   * - south edge
+     - ``ras3_credit``, ``ras3_data``, ``ras3_side``, ``ras3_valid``
+     - 162
+     - M5, M7
+     - x 102.252 to 121.488
+     - 0.116, 0.068
+     - 0.240
+   * - south edge
+     - ``ras4_credit``, ``ras4_data``, ``ras4_side``, ``ras4_valid``
+     - 162
+     - M5, M7
+     - x 123.612 to 142.800
+     - 0.116, 0.068
+     - 0.240
+   * - south edge
+     - ``ras5_credit``, ``ras5_data``, ``ras5_side``, ``ras5_valid``
+     - 162
+     - M5, M7
+     - x 144.924 to 164.176
+     - 0.116, 0.068
+     - 0.240
+   * - south edge
+     - ``ras6_credit``, ``ras6_data``, ``ras6_side``, ``ras6_valid``
+     - 162
+     - M5, M7
+     - x 166.284 to 185.488
+     - 0.116, 0.068
+     - 0.240
+   * - south edge
+     - ``ras7_credit``, ``ras7_data``, ``ras7_side``, ``ras7_valid``
+     - 162
+     - M5, M7
+     - x 187.596 to 206.864
+     - 0.116, 0.068
+     - 0.240
+   * - notch, east-facing
+     - ``gclk``
+     - 1
+     - M4
+     - y 108.636
+     -
+     - 
+   * - notch, east-facing
+     - ``grst_n``
+     - 1
+     - M6
+     - y 109.840
+     -
+     - 
+   * - notch, east-facing
+     - ``rclk``
+     - 1
+     - M4
+     - y 111.036
+     -
+     - 
+   * - notch, east-facing
+     - ``rrst_n``
+     - 1
+     - M6
+     - y 112.208
+     -
+     - 
+   * - notch, east-facing
+     - ``reg_req``
+     - 1
+     - M4
+     - y 113.388
+     -
+     - 
+   * - notch, east-facing
+     - ``reg_write``
+     - 1
+     - M6
+     - y 114.576
+     -
+     - 
+   * - notch, east-facing
+     - ``reg_addr``
+     - 12
+     - M4, M6
+     - y 115.788 to 128.912
+     - 1.196, 1.164
+     - 2.384
+   * - notch, east-facing
+     - ``reg_wdata``
+     - 32
+     - M4, M6
+     - y 130.092 to 167.120
+     - 1.196, 1.164
+     - 2.400
+   * - notch, east-facing
+     - ``reg_ack``
+     - 1
+     - M4
+     - y 168.300
+     -
+     - 
+   * - notch, east-facing
+     - ``reg_rdata``
+     - 32
+     - M4, M6
+     - y 169.488 to 206.460
+     - 1.196, 1.164
+     - 2.384
+   * - north edge
+     - ``scan_en``
+     - 1
+     - M5
+     - x 4.476
+     -
+     - 
+   * - north edge
+     - ``test_mode``
+     - 1
+     - M7
+     - x 7.376
+     -
+     - 
+   * - north edge
+     - ``scan_in``
+     - 16
+     - M5
+     - x 10.284 to 97.644
+     - 5.808, 5.808
+     - 5.808
+   * - north edge
+     - ``scan_out``
+     - 16
+     - M7
+     - x 13.200 to 100.560
+     - 5.824, 5.824
+     - 5.824
+
+Every pin's layer and place in the abstract equals the DEF's (see Reading
+the views back).
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which run north to south, 1.8 um
+wide, at 8 um for each net, with ``VDD`` and ``VSS`` 4 um apart. Under them
+lie M8 straps, 1.4 um wide at 5 um for each net. The abstract gives both as
+pins, and adds a bump port (a 1.8 um square on the M9 strap) at each point of
+the feed lattice. The parent's bumps must meet the block at these points,
+because sign-off analysed the block's drop with the grid fed there.
+
+.. list-table:: Feed lattice
+   :header-rows: 1
+
+   * - Net
+     - Columns (x, um)
+     - Rows (y, um)
+     - Points
+   * - ``VDD``
+     - 5 + 40k: 5, 45, 85, 125, 165, 205
+     - 20 + 40k: 20, 60, 100, and 140 and 180 in the west arm
+     - 24
+   * - ``VSS``
+     - 25 + 40k: 25, 65, 105, 145, 185
+     - the same rows
+     - 19
+
+The lattice comes from ``flow/power_sources.toml``, which the floorplan
+writes from the straps of ``flow/pnr.toml`` (``source_offset`` 5.0 um,
+``source_pitch`` 40.0 um). A row lies midway between a power and a ground M8
+strap, so each point reaches a V8 array of its own net 1.25 um away.
+
+The specification allows 3% static IR drop on each rail of the block, fed at
+these points as ideal supplies. Sign-off measured 2.10% (14.7 mV) on
+``VDD`` and 2.16% (15.1 mV) on ``VSS`` at 140.1 mW (run 014, sign-off
+``power`` and ``ir`` on the layout of that run). That drop is counted from
+the feed points, so the parent's own drop from its supply to the feed
+points comes on top. Hold the parent's drop at the feed points to the chip's
+limit less the block's 3%. The block draws 107.1 mW of the 140.1 mW in its
+24 macros, and 36 mW of that is the 1.5 mW a macro that the specification
+adds for want of a power view (see Estimates).
+
+Clocks
+------
+
+``gclk`` (741 ps in functional mode) and ``rclk`` (10 ns, asynchronous to
+``gclk``) each enter on one M4 pin on the notch's east-facing edge, at
+y = 108.636 and 111.036 um. Each drives its own tree inside the block, and
+the block needs no clock from the parent other than these. The port budgets
+count from the mean clock arrival at the block's registers, so balance the
+parent's tree to the insertion delay below, at the registers that face the
+block.
+
+.. list-table:: Clock arrival at the registers (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Spread
+     - Port registers
+     - Their spread
+     - Farthest port register from the mean
+   * - ``gclk``
+     - slow
+     - 20,037
+     - 243.4
+     - 219.7 to 261.7
+     - 2,313
+     - 236.4 to 254.1
+     - +10.7
+   * - ``gclk``
+     - fast
+     - 20,037
+     - 146.4
+     - 133.4 to 160.1
+     - 2,313
+     - 139.9 to 155.0
+     - +8.6
+   * - ``rclk``
+     - slow
+     - 77
+     - 165.8
+     - 161.9 to 167.6
+     - 74
+     - 161.9 to 167.6
+     - -3.9
+   * - ``rclk``
+     - fast
+     - 77
+     - 97.4
+     - 94.9 to 99.0
+     - 74
+     - 94.9 to 99.0
+     - -2.5
+
+The table is ``reports/final_clock.rpt``, written by
+``flow/clock_report.py`` from the final stage's arrivals (mean of early and
+late arrival at each clock pin, with clocks propagated). Port registers are
+those on paths from or to the ports, and the specification holds them within
+30 ps of the mean. The 48 macro clock pins arrive at 227.2 ps on average at
+the slow corner and 138.6 ps at the fast one.
+
+The timing models give each clock pin's tree as ``min_clock_tree_path`` and
+``max_clock_tree_path``. At an ideal input slew they read 195.8 to 250.2 ps
+(rise) for ``gclk`` in ``prx_SS.lib`` and 122.6 to 155.9 ps in
+``prx_FF.lib``, and 131.0 to 145.1 ps and 83.3 to 91.7 ps for ``rclk``.
+The ``gclk`` pin loads 7.0 fF (SS) and 7.4 fF (FF), and
+``rclk`` 16.4 fF and 16.8 fF.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in the block: ``grst_n`` for
+``gclk`` and ``rrst_n`` for ``rclk``. Assert both together at power-up, and
+hold ``grst_n`` for at least four ``gclk`` cycles and ``rrst_n`` for four
+``rclk`` cycles (*Sagamore-PRX interface*, section Clocks and resets).
+
+``grst_n`` must also reset the port logic of the geometry and raster
+engines, so that neither side keeps half a primitive or a stale credit
+across a reset (*Sagamore-PRX specification*, section Integration). Route
+it to the block and to the engines from one source, and release it in the
+same ``gclk`` cycle at both ends.
+
+The register port's request level clears asynchronously with ``rrst_n`` in
+the current RTL, so the two resets may be released in either order. The
+layout that this page's figures come from still clears it on an ``rclk``
+edge. On that layout ``grst_n`` must stay asserted until ``rclk`` has run
+one edge with ``rrst_n`` asserted, plus two ``gclk`` cycles, or a random
+register access can be carried out. Rebuild the layout before you rely on
+either order.
+
+.. list-table:: One reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``grst_n``
+     - ``src{s}_ready`` and ``ras{r}_valid`` fall at once, every primitive
+       in flight is dropped, the ``gclk`` registers return to reset
+       (``ENABLE`` 0, map, window, ``BASE_TOKEN`` and ``RAS_CREDITS``
+       at their reset values), and in the current RTL every SRAM read and
+       write enable is held low. A register access in progress is
+       acknowledged after the reset ends.
+   * - ``rrst_n``
+     - ``reg_ack`` falls at once and the access in progress is abandoned.
+       An abandoned write takes full effect or none. The ``gclk`` domain
+       keeps running.
+
+The full list of outcomes is in *Sagamore-PRX interface*, section Resets in
+operation. Both reset pins are timed with a maximum delay from the pin
+(1,111 ps for ``grst_n``, 14 ns for ``rrst_n``) and no hold check, since
+their release is synchronized.
+
+Raster credits
+--------------
+
+Each raster port sends a primitive as two beats in consecutive cycles and
+never waits for the raster. It starts a primitive only when two more beats
+fit under ``RAS_CREDITS``, and the raster returns one credit pulse on
+``ras{r}_credit`` for each beat that it frees. The raster engine's buffer
+must therefore hold ``RAS_CREDITS`` beats: 8 after reset, which covers the
+credit round trip at one beat a cycle. If your raster needs a longer round
+trip, raise ``RAS_CREDITS`` (2 to 63) and its buffer together, while the
+block is disabled and idle. The protocol is in *Sagamore-PRX interface*,
+sections Raster ports and Registers, and the sizing rule in *Sagamore-PRX
+specification*, section Integration.
+
+Timing budgets and the models
+-----------------------------
+
+The block was closed to these port budgets, which count from the mean
+clock arrival at its registers. An input budget is the time that the parent
+may take from its launching edge to the block's pin. An output budget is the
+time that the parent needs from the pin to its capturing edge, setup
+included. The rest of the cycle belongs to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Parent's share (max)
+     - Block's share at 741 ps
+     - Least external delay (min)
+   * - ``src{s}_valid``, ``src{s}_data``, ``src{s}_side``
+     - ``gclk``
+     - 370 ps in
+     - 371 ps
+     - 0
+   * - ``src{s}_ready``
+     - ``gclk``
+     - 370 ps out
+     - 371 ps
+     - 0
+   * - ``ras{r}_valid``, ``ras{r}_data``, ``ras{r}_side``
+     - ``gclk``
+     - 333 ps out
+     - 408 ps
+     - 0
+   * - ``ras{r}_credit``
+     - ``gclk``
+     - 333 ps in
+     - 408 ps
+     - 0
+   * - ``reg_*``
+     - ``rclk``
+     - 4.0 ns in and out
+     - 6.0 ns
+     - 0
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - ``gclk``
+     - 370 ps in and out
+     - 371 ps
+     - 0
+   * - ``scan_in``, ``scan_out`` (shift, 10 ns)
+     - ``gclk``
+     - 2.0 ns in and out
+     - 8.0 ns
+     - 0
+
+The constraints also assume a ``BUFx4_ASAP7_75t_L`` driving every input,
+10 fF on the source and raster outputs and 5 fF on ``reg_ack``,
+``reg_rdata`` and ``scan_out``, 22 ps of setup and 8 ps of hold uncertainty
+on ``gclk`` (300 ps and 8 ps on ``rclk``), and 5% on-chip variation on cells
+and nets, as the specification's sign-off limits give them.
+
+The Liberty models are written from the routed block with its extracted
+parasitics, under the functional constraints without the driving cells,
+because the model writer would count the clock port's driver into every
+arc. Their arcs are tables of input slew and output load, so they do not
+depend on the budgets. Give the model your real drivers and loads at the
+parent. Hold inside the block is met by only 3.1 ps at FF in both modes
+(the sign-off run of Reading the views back), so time hold at the parent
+with the flat block as well as with the model.
+
+The model writer leaves out the path exceptions that name ``-to`` or
+``-through``. Here those are the bounds on the crossings between ``rclk``
+and ``gclk`` inside the block, which no port arc passes. The models describe
+the functional mode only. For shift, time the block flat with ``prx.v``,
+the SPEF and ``prx_shift.sdc``.
+
+Scan and test mode
+------------------
+
+Scan is full, in 16 chains of 1,255 to 1,256 flops, stitched by location
+after the first placement (``reports/scan_chains.rpt`` of the layout).
+Chain 11 passes from the ``gclk`` domain to the ``rclk`` domain through
+the one lockup latch (``DLLx1_ASAP7_75t_L``). Each ``scan_out`` leaves
+through an AND gate with ``scan_en``, so it stays at 0 in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``gclk`` 741 ps, ``rclk`` 10 ns, asynchronous
+   * - Shift
+     - 1
+     - 1
+     - Both at 10 ns, in phase
+   * - Capture
+     - 0
+     - 1
+     - From the tester
+
+In shift both clocks must run, in phase, since chain 11 ends in the
+``rclk`` domain. ``scan_en`` opens every clock gate. ``test_mode`` hands
+each reset from its synchronizer straight to its pin, so the tester controls
+the resets during test. In the current RTL the SRAM wrapper holds both
+enables of every macro low while ``test_mode``, ``scan_en`` or the domain's
+reset is asserted, so the macros are neither read nor written in shift or
+capture. On the layout of this page only ``scan_en`` holds them low, and a
+capture with random register states can still drive a read and a write of
+one word into a macro.
+
+Estimates
+---------
+
+The kit ships only a typical Liberty view of ``fakeregfile_128x64``, and no
+layout or power view. The following figures rest on it and are estimates:
+
+- Every timing path into or out of the 24 macros, at every corner. Sign-off
+  and the constraints take them from the typical view with a 10% derate,
+  and sign-off notes this on its slack check.
+- The timing models' arcs where such a path sets them.
+- The power and IR drop, which add 1.5 mW for each macro.
+- The GDS, in which the macros are empty cells, so DRC and LVS at the
+  parent cannot see inside them.
+
+Reading the views back
+----------------------
+
+``make views-check`` reads each view with the tool that consumes it and
+fails when a view is missing or unreadable, or when the slack differs from
+sign-off's. It first runs three bad cases, which must fail: a truncated
+abstract (``tests/cases/views_truncated.lef``), a read-back 6 ps away from
+sign-off's setup slack (``tests/cases/views_slack``), and the working
+constraints, which source sign-off's helper and which the check on the
+stand-alone constraints must catch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Tool
+     - Checks
+   * - ``views-check-layout``
+     - KLayout (Python module)
+     - In the abstract, every DEF signal pin by name, layer and place, each
+       on an edge of the outline, obstructions on M1 to M7 equal to the L
+       outline, nothing in the notch, supply pins on M8 and M9 and a bump
+       port at every feed point. In the GDS, one top cell, the extent, the L
+       outline on the die area layer, a label for every signal pin, and no
+       shape of the kit's layers in the notch.
+   * - ``views-check-timing``
+     - OpenSTA (``sta``)
+     - That no constraint file sources another file. Then ``prx.v``, the
+       SPEF and the SDC of each mode and corner against
+       sign-off's worst setup and hold slack, within 5 ps. The sign-off
+       report is ``build/signoff/prx/report.json``, or the one named by
+       ``VIEWS_SIGNOFF_REPORT``.
+   * - ``views-check-model``
+     - OpenSTA (``sta``)
+     - Slack through 14 sample ports of the model in a wrapper against the
+       flat block, both with the port delays counted from the clock pin,
+       within 5 ps, at SS and FF.
+
+Run ``make -k views-check`` to see every part even when one fails. Each part
+writes its report into ``build/views/check``: ``layout.rpt``,
+``slack.rpt``, ``model_SS.rpt`` and ``model_FF.rpt``.
+
+The OpenSTA read-back needs one change to the kit's libraries. The kit's
+clock gates pass the clock under the condition ``(ENA) + (!ENA * SE)``, and
+OpenSTA passes no rising edge through a gate whose ``SE`` is held at 1. In
+shift the registers behind every clock gate would then go untimed. The
+check reads run-time copies of the sequential libraries in which that arc
+has no condition (``scripts/views_check.py libs``), as sign-off times them.
+Do the same when you time the block flat in shift mode.
+
+Results
+~~~~~~~
+
+The views of the layout with DEF MD5 ``516fc741ca1b`` were checked against a
+sign-off run on the same layout (``signoff run signoff/prx.toml --only slack
+-j 2``, 2,158 s, ``PASS slack 42 of 42``). Every part of the layout check
+passed: 2,709 of 2,709 signal pins in the abstract on the DEF's layer and
+place, the obstructions on M1 to M7 equal to the L outline, no abstract
+shape in the notch, 24 ``VDD`` and 19 ``VSS`` bump ports on their feed
+points, and 2,709 pin labels in the GDS. The GDS has no shape of the kit's
+layers in the notch, and the check notes the placement blockage on 31/0.
+
+.. list-table:: Worst slack, read back against sign-off (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - func
+     - SS
+     - 62.3
+     - 62.3
+     - 20.2
+     - 20.2
+   * - func
+     - TT
+     - 151.9
+     - 150.7
+     - 10.3
+     - 10.3
+   * - func
+     - FF
+     - 196.1
+     - 194.8
+     - 3.1
+     - 3.1
+   * - shift
+     - SS
+     - 4,524.0
+     - 4,524.0
+     - 20.2
+     - 20.2
+   * - shift
+     - TT
+     - 4,571.2
+     - 4,571.2
+     - 10.3
+     - 10.3
+   * - shift
+     - FF
+     - 4,595.2
+     - 4,595.2
+     - 3.1
+     - 3.1
+
+Functional setup at TT and FF reads 1.2 and 1.3 ps better than sign-off's.
+The reference register of the stand-alone constraints is chosen from the
+slow and fast arrivals only, while sign-off's helper measures at every
+corner, which is the likely cause. It was not confirmed. The first read-back
+used the kit's libraries as they are and read shift setup 228.6 to 269.2 ps
+better than sign-off and FF shift hold 4.0 ps better, with the gated
+registers untimed. The run-time copies closed that gap.
+
+The model check compares 14 ports, setup and hold, at SS and FF (56 arcs).
+Both sides are timed with the input and output delays counted from the
+clock pin, not from the mean register arrival, so input hold and output
+setup slack are negative by about the insertion delay. That is expected
+and is no miss. 54 of the 56 arcs agree within 0.9 ps. Hold from
+``src0_valid`` does not:
+
+.. list-table:: The model against the flat block, the miss (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Port
+     - Side
+     - Flat
+     - Model
+     - Difference
+   * - SS
+     - ``src0_valid``
+     - hold
+     - -165.4
+     - -170.9
+     - -5.5
+   * - FF
+     - ``src0_valid``
+     - hold
+     - -112.5
+     - -115.4
+     - -3.0
+
+The flat path runs from ``src0_valid`` through a hold buffer to
+``u_src0.phase_q``. The model's hold table gives 162.9 ps at zero input and
+clock slew, 5.5 ps more than the flat path needs, so it is pessimistic and
+a parent that times with it sees that input's hold as worse than it is. At
+FF the difference is 3.0 ps, within the bound. The cause in the model writer
+was not found, and ``views-check-model`` fails on the SS arc, which stays a
+listed miss. The other source ports sampled agree within 0.1 ps.
+
+The whole ``make -k views-check`` on these views therefore ended with a
+failure: the three bad cases failed as they must, the layout check, the
+slack check and the FF model check passed, and the SS model check failed on
+that one arc. Each timing read-back also lists 272 drivers without
+parasitics, the same in every mode and corner, which were not looked into.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- No DRC or LVS ran on ``prx.gds`` or ``prx.lvs.v``. Sign-off's whole run
+  judges the block's own GDS, and the views add nothing to it.
+- The abstract was read in KLayout, and once by OpenROAD's LEF reader
+  outside the check, but no parent was placed or routed with it.
+- The models were read only through the wrapper of the model check. Their
+  arcs for the reset pins and the unsampled ports were not compared.
+- No timing model of shift mode or of TT was written.
+- The stand-alone constraints were read by OpenSTA only.
