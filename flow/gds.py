@@ -32,6 +32,8 @@ def main():
     config = options.lefdef_config
     config.lef_files = list(args.lef)
     config.read_lef_with_def = False
+    # leave out the placement blockages, which the map puts on a layer that is not the kit's
+    config.produce_placement_blockages = False
     options.lefdef_config = config
     layout = db.Layout()
     layout.dbu = technology.dbu
