@@ -28,8 +28,11 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=inorder", "+test=multicast", "+test=wrap",
-                 "+test=grst", "+test=rrst", "+test=registers", "+test=tokens",
-                 "+test=far_ahead", "+test=credits", "+test=disable", "+test=read_reset"]
+                 "+test=grst +scan_capture +verilator+rand+reset+1",
+                 "+test=rrst +reset_order=grst_first +verilator+rand+reset+2 +verilator+seed+11",
+                 "+test=registers", "+test=tokens",
+                 "+test=far_ahead", "+test=credits", "+test=disable",
+                 "+test=read_reset +reset_order=rrst_first +verilator+rand+reset+2 +verilator+seed+12"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/prx_model.sv",

@@ -34,6 +34,55 @@ Both resets must be asserted together at power-up. ``grst_n`` must be held for
 at least four ``gclk`` cycles and ``rrst_n`` for at least four ``rclk``
 cycles.
 
+When each reset ends
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset is released through a two-flop synchronizer, so the block leaves
+reset at the second rising edge of its domain's clock after the pin rises.
+Count the rising edges from the first one after the rise: E1, E2, E3 on
+``gclk`` and R1, R2, R3 on ``rclk`` (a rise too close to E1 or R1 may count
+from the next edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Still in reset at
+     - First edge that takes an input
+   * - ``grst_n``
+     - E1 and E2
+     - E3: a credit pulse, a register access (carried out on ``gclk``), and
+       a source beat while ``ENABLE`` is 1
+   * - ``rrst_n``
+     - R1 and R2
+     - R5: a register request
+
+After ``grst_n``:
+
+* A credit pulse sampled at E1 or E2 is ignored, as one while the pin is
+  low. A pulse sampled at E3 or later counts. The reset leaves no beat
+  outstanding, and the raster engines, reset by the same ``grst_n``, have
+  none to return, so the first pulse after a reset comes only after a beat.
+  A pulse with no beat outstanding is a protocol error: it is counted, the
+  count wraps, and that raster port starts no primitive until the next
+  ``grst_n``.
+* A register access that was requested during the reset is carried out at
+  E3.
+* ``ENABLE`` is 0 after the reset, so no source beat is taken until it is
+  written. ``src{s}_ready`` rises at the edge after the one that carries
+  out the write, and a beat is taken at the edge after that. For a write of
+  ``ENABLE`` requested during the reset: carried out at E3, ready from E4,
+  the first beat taken at E5.
+
+After ``rrst_n``:
+
+* ``reg_ack`` stays 0 until a new access is acknowledged.
+* The port takes a request from R5 on. It uses R3 and R4 to see that the
+  ``gclk`` side has dropped the acknowledge of any abandoned access (if
+  that access is still being carried out, later). A request that is already
+  held at 1 then, also one raised while ``rrst_n`` was low, is taken at
+  R5. With ``gclk`` running and out of reset, its ``reg_ack`` comes at R8.
+
 Source ports
 ------------
 
@@ -143,8 +192,13 @@ Each primitive goes out as beat 0 and then beat 1 in two consecutive cycles.
 The raster must accept every beat. The port keeps a count of outstanding beats
 (sent and not yet credited), resets it to 0, and starts a primitive only when
 at least two more beats fit under ``RAS_CREDITS``. Credit pulses received
-while ``grst_n`` is asserted are ignored. The raster engine shares ``grst_n``
-and so forgets its own buffer at the same time.
+while ``grst_n`` is asserted, and at the first two ``gclk`` edges after it
+rises, are ignored (see When each reset ends). The raster engine shares
+``grst_n`` and so forgets its own buffer at the same time. A credit pulse
+must free a beat that was sent after the last reset.
+
+Between beats ``ras{r}_data`` and ``ras{r}_side`` keep the value of the last
+beat, for as long as ``grst_n`` stays high. A reset may change them.
 
 Every raster sees every token in order. A raster that owns the primitive gets
 its two beats. A raster that does not own it gets nothing for it, and its
@@ -179,7 +233,8 @@ Register port
    * - ``reg_rdata[31:0]``
      - out
      - Read data, valid in the cycle in which ``reg_ack`` is 1. Reads 0 for a
-       write.
+       write. Keeps its value until the next ``reg_ack``, also through
+       ``rrst_n`` and ``grst_n``.
 
 All ports are timed on ``rclk``. An access starts on the first ``rclk`` edge
 at which ``reg_req`` is 1 while the port is free. The port ignores
@@ -213,7 +268,8 @@ Test ports
      - Scan chain outputs.
 
 In functional operation both enables are 0 and ``scan_in`` is not used.
-While ``scan_en`` is 1 every SRAM read and write enable is held at 0.
+While ``scan_en`` is 1, while ``test_mode`` is 1 and while ``grst_n`` is
+asserted, every SRAM read and write enable is held at 0.
 
 Registers
 ---------
@@ -305,6 +361,33 @@ as usual.
 
 When an error event and a clearing write meet in one cycle, the bit stays set.
 
+Range checks
+~~~~~~~~~~~~
+
+The range checks of ``WINDOW_SIZE`` and ``RAS_CREDITS`` look at the field
+bits only (7:0 and 5:0), and the bits above the field are ignored. So
+0xFFFFFF05 written to ``WINDOW_SIZE`` sets 5, while 0x100 (field 0) is out
+of range, and 0x41 written to ``RAS_CREDITS`` (field 1) is out of range.
+
+.. list-table:: Writes that are checked
+   :header-rows: 1
+
+   * - Write
+     - ``ENABLE`` 0 and ``STATUS.IDLE`` 1
+     - ``ENABLE`` 1 or ``STATUS.IDLE`` 0
+   * - ``RAS_CREDITS``, field 2 to 63
+     - Takes effect
+     - Dropped, ``CONFIG_BUSY``
+   * - ``RAS_CREDITS``, field 0 or 1
+     - Dropped, ``BAD_VALUE``
+     - Dropped, ``CONFIG_BUSY`` and ``BAD_VALUE``
+   * - ``WINDOW_SIZE``, field 0 or 129 to 255
+     - Dropped, ``BAD_VALUE``
+     - Dropped, ``BAD_VALUE``
+   * - ``MAP{w}`` past the last word (w from P * P / 8 to 31)
+     - Ignored, no flag
+     - Ignored, no flag
+
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -327,8 +410,9 @@ The map has ``MAP_PERIOD`` x ``MAP_PERIOD`` entries (P = ``MAP_PERIOD``). Tile
 (x, y) belongs to the raster in entry ``(y mod P) * P + (x mod P)``. At P = 16
 the map fills ``MAP0`` to ``MAP31``; at P = 8, ``MAP0`` to ``MAP7``; at P = 4,
 ``MAP0`` and ``MAP1``. Map addresses beyond the last word read 0 and ignore
-writes. The reset value of the entry for tile (x, y) is
-``(x mod 4) + 4 * (y mod 2)``.
+writes. They are not configuration registers, so a write to one sets no
+``ERROR`` bit, also while the block is enabled or busy. The reset value of
+the entry for tile (x, y) is ``(x mod 4) + 4 * (y mod 2)``.
 
 Operation
 ---------
@@ -431,11 +515,14 @@ Resets in operation
        abandoned write either takes full effect or none. Read the register
        back to find out which.
    * - First access after ``rrst_n`` ends
-     - Accepted in the first cycle. Its acknowledge comes after any abandoned
-       access has finished in the ``gclk`` domain.
-   * - First cycle after ``grst_n`` ends
-     - No source beat is taken, because ``ENABLE`` is 0. A credit pulse in
-       that cycle counts. A register access completes normally.
+     - Taken at R5, also when it was presented earlier (see When each
+       reset ends). Its acknowledge comes after any abandoned access has
+       finished in the ``gclk`` domain.
+   * - First cycle after ``grst_n`` ends (edge E3)
+     - No source beat is taken, because ``ENABLE`` is 0. A credit pulse
+       counts, but no beat is outstanding then, so a raster sends none. A
+       register access completes normally, and one that waited through the
+       reset is carried out at E3.
 
 Requests that meet
 ------------------
