@@ -32,29 +32,39 @@ clean:
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-flow ci-early ci-layout
+.PHONY: ci ci-function ci-flow ci-floorplan ci-early ci-route ci-equivalence ci-layout
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
+# Each step prints its wall time, so that the slowest can be found
 ci-function:
-	$(SIGNOFF) run signoff/prx.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+	time $(SIGNOFF) run signoff/prx.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
+# The floorplan check and the early sign-off read the placement while the
+# clock tree and routing go on, and the proofs run beside the layout checks.
 ci-flow:
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) ci-early
-	$(MAKE) final
-	@echo "ci-flow: wall time of the stages after placement"
+	time $(MAKE) synth
+	time $(MAKE) place
+	$(MAKE) -j3 ci-floorplan ci-early ci-route
+	$(MAKE) -j2 ci-equivalence ci-layout
+
+ci-floorplan:
+	time $(MAKE) check-floorplan
+
+ci-route:
+	time $(MAKE) final
+	@echo "ci-route: wall time of the stages after placement"
 	@cat $(foreach stage,cts route_global route eco final,$(PNR_DIR)/reports/$(stage)_time.rpt)
-	$(MAKE) equivalence
-	$(MAKE) ci-layout
+
+ci-equivalence:
+	time $(MAKE) equivalence
 
 ci-early:
-	$(SIGNOFF) run signoff/prx.toml -j 4 --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci-early
+	time $(SIGNOFF) run signoff/prx.toml -j 4 --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci-early
 
 # Layout checks on the routed design: illegal macros, unconnected supplies,
-# unrouted nets, router DRC and slack in every mode and corner.
+# unrouted nets, router DRC and slack in every mode and corner. Six jobs time
+# the two modes at the three corners at once.
 ci-layout:
-	$(SIGNOFF) run signoff/prx.toml -j 4 --only macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout
+	time $(SIGNOFF) run signoff/prx.toml -j 6 --only macros,grid,routing,slack --out $(BUILD)/signoff/ci-layout
