@@ -30,6 +30,8 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 016    2026-12-20  grt        39.1      0.0       5.3                            21,613.2
 017    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
 018    2026-12-20  final      34.8      0.0       7.3        0         0         21,708.9
+019    2026-12-20  signoff    36.5      0.0       2.8                  0         21,813.6
+020    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -72,6 +74,12 @@ The records are:
   final database, and what limits the estimate.
 - Run 018, "Per-layer values fitted on global routes": capacitance fitted
   to the global routes of one layout and checked on two others.
+- Run 019, "Whole sign-off of the first layout with the RTL changes": every
+  check passes but the port buffers of eight ports, and the pending rows it
+  clears. Its row gives sign-off's worst setup and hold.
+- Run 020, "Port buffers, constant outputs and SRAM hold": a buffer on every
+  port that meets logic, a tie for each constant output, and 10 ps more
+  hold at the macro inputs. Its row is sign-off's slack check on the layout.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
 - "RTL freeze": the frozen RTL and outline.
 
