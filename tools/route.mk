@@ -5,12 +5,13 @@ ROUTE_RULES := 1
 
 include tools/pnr.mk
 
-.PHONY: cts route-global route eco final picture-final signoff
+.PHONY: cts route-global route eco final picture-final signoff signoff-release
 
 # Thread counts are pinned, so that runs repeat exactly.
 ROUTE_THREADS := 8
 ROUTE_SIGNOFF_JOBS := 4
-# --record renews runs/signoff.csv from the run
+# --record renews runs/signoff.csv from the run. A release run compares
+# with that file instead and takes no --record.
 SIGNOFF_RECORD ?=
 
 ROUTE_KLAYOUT_PYTHON ?= python3
@@ -143,5 +144,10 @@ signoff:
 	  echo $$? > $(PNR_DIR)/logs/signoff.status
 	$(MAKE) checks CHECKS_STRICT=1
 	@test "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+
+# The release bars on the layout that make signoff built
+signoff-release:
+	set -o pipefail; $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release 2>&1 \
+	  | tee $(PNR_DIR)/logs/signoff_release.log
 
 endif
