@@ -38,6 +38,14 @@ on a bad input that is kept in ``tests/cases``.
    * - ``ir-summary``
      - Worst static IR drop on each rail, from sign-off's voltage files
      - 3% of the supply
+   * - ``check-floorplan``
+     - Outline, notch, pin sides and order, macro placement and scan chains
+       of the placed design
+     - Every item of the specification's floorplan
+   * - ``views-check``
+     - Each hand-off view read back by the tool that consumes it, and its
+       timing against sign-off's slack (see the integration notes, Views)
+     - Within 5 ps of sign-off
 
 Running the checks
 ------------------
@@ -50,6 +58,10 @@ inputs is listed as not run, with the missing files, and only its bad case
 runs. It ends with a line such as ``checks: 2 passed, 1 failed, 3 not run``,
 and fails on any failed check. With ``CHECKS_STRICT=1`` it also fails on a
 check that did not run, which is how it must run for sign-off.
+``check-floorplan`` and ``views-check`` are not part of ``make checks``.
+``make signoff`` runs ``check-floorplan`` before the sign-off, and you run
+``views-check`` after a whole sign-off run, since it compares the views with
+that run's slack.
 
 The checks read what the flow left in ``build`` and never start synthesis or
 layout. Their reports and logs go to ``build/checks``. You can point a check
