@@ -57,10 +57,15 @@ Findings on the first plan
        writes. In shift all gates are open and shifting flops drive random
        enables and addresses, about 110 same-word collisions per scan load.
      - Own 1R1W model with the Liberty pin names and a same-word error.
-       ``prx_sram_128x64`` holds both enables low while ``scan_en`` is 1.
-     - Every bench run with the model's error on. The scan shift simulation
-       shifts a known pattern through all 16 chains with the model's check
-       on, and sees no enable or same-word collision (run 010).
+       ``prx_sram_128x64`` holds both enables low while ``scan_en`` is 1,
+       and since run 019 also while its domain's reset is asserted and while
+       ``test_mode`` is 1, which covers power-up and scan capture.
+     - Every bench run with the model's error on, which checks from the
+       first clock edge. The scan shift simulation shifts a known pattern
+       through all 16 chains with the model's check on, and sees no enable
+       or same-word collision (run 010). The gate-level runs from all ones
+       pass (run 019), and the bench's ``grst`` run makes a test-mode
+       capture from an all-ones start.
    * - DR-5
      - high
      - Every register resets synchronously, but a slot-state bank behind a

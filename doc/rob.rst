@@ -229,8 +229,11 @@ Slot memory wrapper
 ``prx_sram_128x64`` instantiates ``fakeregfile_128x64`` (``u_sram``) with both
 clock pins on ``clk``, the write mask tied to all ones and the read data taken
 straight from the macro. It holds ``ren_in`` and ``wen_in`` at 0 while
-``scan_en`` is 1, because the shifting flip-flops would otherwise drive random
-reads and writes into the macro. In the reorder buffer the three macros share
+``rst_n`` is low and while ``test_mode`` or ``scan_en`` is 1. The ROB
+registers that drive the enables power up at random and keep that value
+until the synchronous reset acts, and scan loads and captures them freely,
+so without the gating either could drive a read and a write of one word in
+one cycle. In the reorder buffer the three macros share
 one clock gate, which opens for a read request or an arriving beat.
 
 Unit tests
