@@ -32,7 +32,7 @@ clean:
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-flow ci-floorplan ci-early ci-route ci-routed ci-equivalence ci-layout
+.PHONY: ci ci-function ci-flow ci-early ci-route ci-routed ci-equivalence ci-layout
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
@@ -41,20 +41,19 @@ ci:
 ci-function:
 	time $(SIGNOFF) run signoff/prx.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
-# The floorplan check and the early sign-off read the placement while the
-# clock tree and routing go on, and the proofs and the routed layout checks
-# start as soon as the route is done. The layout checks are the longest step
-# (20 minutes in CI, most of it in the routing check).
+# The early sign-off reads the placement while the clock tree and routing go
+# on, and the proofs and the routed layout checks start as soon as the route
+# is done. The layout checks are the longest step (20 minutes in CI, most of
+# it in the routing check). No two steps that run make go side by side,
+# because both would rewrite the same content stamps.
 ci-flow:
 	time $(MAKE) synth
 	time $(MAKE) place
-	$(MAKE) -j4 ci-floorplan ci-early ci-routed
+	time $(MAKE) check-floorplan
+	$(MAKE) -j2 ci-early ci-routed
 
 ci-routed: ci-route
 	$(MAKE) -j2 ci-equivalence ci-layout
-
-ci-floorplan:
-	time $(MAKE) check-floorplan
 
 ci-route:
 	time $(MAKE) final
