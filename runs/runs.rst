@@ -80,6 +80,8 @@ The records are:
 - Run 020, "Port buffers, constant outputs and SRAM hold": a buffer on every
   port that meets logic, a tie for each constant output, and 10 ps more
   hold at the macro inputs. Its row is sign-off's slack check on the layout.
+- "CI time": the wall time of each CI step before and after the steps ran
+  side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
 - "RTL freeze": the frozen RTL and outline.
 
