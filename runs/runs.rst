@@ -32,6 +32,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 018    2026-12-20  final      34.8      0.0       7.3        0         0         21,708.9
 019    2026-12-20  signoff    36.5      0.0       2.8                  0         21,813.6
 020    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
+021    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -80,6 +81,8 @@ The records are:
 - Run 020, "Port buffers, constant outputs and SRAM hold": a buffer on every
   port that meets logic, a tie for each constant output, and 10 ps more
   hold at the macro inputs. Its row is sign-off's slack check on the layout.
+- Run 021, "Sign-off of the release layout": ``make signoff`` from a clean
+  checkout, SIGNOFF PASS with 27 checks, and the project's checks on it.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
