@@ -14,7 +14,8 @@ north-east quadrant is left to the front end's primitive distributor.
 The picture is drawn by `flow/overview.py` from the final DEF: source pins
 on the west edge, raster pins on the south edge, the register port, clocks
 and resets on the notch's east-facing edge, and the test pins on the north
-edge of the west arm. The routed layout is in `runs/prx_routed.png`.
+edge of the west arm. The routed release layout is in `runs/prx_routed.png`
+(drawn by `flow/picture.tcl`).
 
 ## Status
 
