@@ -101,6 +101,14 @@ said that they must be derived again from the first run that uses them.
 This run gives 85 ps for placement. The margin was not changed, because the
 release layout comes from the flow as it stands.
 
+The views that ``make signoff`` built were read back afterwards in the same
+clone with ``make views-check`` against this run's slack. Every part passed
+in 18 minutes: the abstract and GDS in KLayout (2,709 of 2,709 pins, the L
+outline, nothing of a kit layer in the notch), the stand-alone constraint
+files, OpenSTA's slack from the delivered netlist, SPEF and SDC against the
+run's (func SS setup 38.7 ps, FF hold 1.6 ps), and the SS and FF timing
+models against flat timing. The three bad cases failed, as they must.
+
 Not run
 -------
 
