@@ -285,7 +285,7 @@ table.
      - Setup margin
      - What it covers
    * - Placement
-     - 80 ps
+     - 85 ps
      - Clock skew and insertion delay once the tree is built, port delays
        that count from the tree, route detours, and the hold buffers of the
        later stages
@@ -384,6 +384,41 @@ The losses include the repair that the later stages made with the old
 margins. With the new margins the later stages repair less, and the losses
 can grow, so the margins must be derived again from the first routed run
 that uses them.
+
+The first routed run with margins of 80, 70 and 25 ps was the release
+layout of run 021. Its tail lost more from placement than run 016 had
+shown, and the derivation on it gives 85, 55 and 15 ps (the stage margin
+record, run 022). The table keeps the larger figure of each stage over the
+three layouts: 85 ps at placement from run 021, and 70 and 25 ps from run
+016 at the later stages, which cover run 021's losses of 53.2 and 12.6 ps.
+
+.. list-table:: Loss from stage to sign-off in the tail, ps (run 021, margins 80, 70 and 25 ps)
+   :header-rows: 1
+
+   * - Stage
+     - Tail slack up to
+     - Median
+     - 99th percentile
+     - 99.9th percentile
+     - Worst
+   * - Placement
+     - 207.9
+     - 15.8
+     - 73.6
+     - 83.6
+     - 90.0
+   * - Clock tree
+     - 169.1
+     - -2.3
+     - 35.4
+     - 53.2
+     - 57.7
+   * - Global route
+     - 162.0
+     - -6.5
+     - 6.1
+     - 12.6
+     - 14.5
 
 Wire estimates
 ~~~~~~~~~~~~~~
