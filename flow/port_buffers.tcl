@@ -49,6 +49,7 @@ proc port_is_buffered {net} {
 set block [ord::get_db_block]
 set port_buffers 0
 set kept_cells 0
+set resized_cells 0
 set split_ties 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -61,9 +62,18 @@ foreach bterm [$block getBTerms] {
     incr split_ties [split_constant_output $bterm]
   }
   # Keep a port's own buffer or inverter from the repairs too. Timing repair
-  # merged the inverters at src*_ready into the gates before them.
+  # merged the inverters at src*_ready into the gates before them. Kept, a
+  # cell can no longer be sized by repair, so a buffer that drives an output
+  # takes the port buffer's cell: the BUFx2 that synthesis put behind each
+  # constant output's tie reached 339 ps of slew on the 10 fF port load.
   if {[port_is_buffered $net]} {
-    set_dont_touch [[[lindex [$net getITerms] 0] getInst] getName]
+    set kept [[lindex [$net getITerms] 0] getInst]
+    if {[$bterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[$kept getMaster] getName]]
+        && [[$kept getMaster] getName] ne $place_port_buffer} {
+      $kept swapMaster [[ord::get_db] findMaster $place_port_buffer]
+      incr resized_cells
+    }
+    set_dont_touch [$kept getName]
     incr kept_cells
     continue
   }
@@ -80,4 +90,4 @@ foreach bterm [$block getBTerms] {
   set_dont_touch $buffer
   incr port_buffers
 }
-puts "port buffers: $port_buffers inserted, $kept_cells kept, $split_ties constant outputs given their own tie"
+puts "port buffers: $port_buffers inserted, $kept_cells kept ($resized_cells output buffers given the port buffer's cell), $split_ties constant outputs given their own tie"
