@@ -285,7 +285,7 @@ table.
      - Setup margin
      - What it covers
    * - Placement
-     - 85 ps
+     - 90 ps
      - Clock skew and insertion delay once the tree is built, port delays
        that count from the tree, route detours, and the hold buffers of the
        later stages
@@ -387,38 +387,72 @@ that uses them.
 
 The first routed run with margins of 80, 70 and 25 ps was the release
 layout of run 021. Its tail lost more from placement than run 016 had
-shown, and the derivation on it gives 85, 55 and 15 ps (the stage margin
-record, run 022). The table keeps the larger figure of each stage over the
-three layouts: 85 ps at placement from run 021, and 70 and 25 ps from run
-016 at the later stages, which cover run 021's losses of 53.2 and 12.6 ps.
+shown, and the derivation on it gave 85, 55 and 15 ps. The layout of run
+022, built with 85 ps at placement, lost more again and gave 90, 50 and
+5 ps. Each step up at placement raised the tail's loss by less than the
+margin (83.6 ps at 80, 86.3 ps at 85), so the loss settles below 90 ps if
+it keeps that trend. The table keeps the largest figure of each stage over
+the four layouts: 90 ps at placement from run 022, and 70 and 25 ps from
+run 016 at the later stages, which cover the losses of runs 021 and 022.
 
-.. list-table:: Loss from stage to sign-off in the tail, ps (run 021, margins 80, 70 and 25 ps)
+The largest losses in the placement tail are not at critical endpoints.
+The tail reaches up to about 210 ps of placement slack, and the endpoints
+that lose most (``u_own.mask`` bits, with about 200 ps at placement) end
+with over 100 ps at sign-off. An endpoint near the stage's margin loses far
+less, because the later stages repair it.
+
+.. list-table:: Loss from stage to sign-off in the tail, ps
    :header-rows: 1
 
    * - Stage
+     - Run (placement margin)
      - Tail slack up to
      - Median
      - 99th percentile
      - 99.9th percentile
      - Worst
    * - Placement
+     - 021 (80 ps)
      - 207.9
      - 15.8
      - 73.6
      - 83.6
      - 90.0
+   * - Placement
+     - 022 (85 ps)
+     - 212.3
+     - 23.7
+     - 68.5
+     - 86.3
+     - 92.4
    * - Clock tree
+     - 021 (80 ps)
      - 169.1
      - -2.3
      - 35.4
      - 53.2
      - 57.7
+   * - Clock tree
+     - 022 (85 ps)
+     - 170.9
+     - -7.3
+     - 29.4
+     - 46.0
+     - 52.0
    * - Global route
+     - 021 (80 ps)
      - 162.0
      - -6.5
      - 6.1
      - 12.6
      - 14.5
+   * - Global route
+     - 022 (85 ps)
+     - 149.4
+     - -6.6
+     - 1.3
+     - 4.9
+     - 8.8
 
 Wire estimates
 ~~~~~~~~~~~~~~
