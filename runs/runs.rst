@@ -33,6 +33,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 019    2026-12-20  signoff    36.5      0.0       2.8                  0         21,813.6
 020    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
 021    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
+022    2026-12-20  signoff    33.2      0.0       5.4                  0         21,922.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -83,6 +84,11 @@ The records are:
   hold at the macro inputs. Its row is sign-off's slack check on the layout.
 - Run 021, "Sign-off of the release layout": ``make signoff`` from a clean
   checkout, SIGNOFF PASS with 27 checks, and the project's checks on it.
+- Run 022, "Placement margin of 85 ps and the constant outputs' buffers":
+  the layout with the margin derived on run 021, whose sign-off found one
+  constant output over the slew limit and the placement tail again over
+  its margin; the fixes, and the margin derived on it. Its row is sign-off's
+  slack on the layout, from a whole run stopped after 18 checks.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
