@@ -34,6 +34,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 020    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
 021    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
 022    2026-12-20  signoff    33.2      0.0       5.4                  0         21,922.0
+023    2026-12-20  signoff    34.8      0.0       5.1                  0         21,877.8
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -89,6 +90,9 @@ The records are:
   constant output over the slew limit and the placement tail again over
   its margin; the fixes, and the margin derived on it. Its row is sign-off's
   slack on the layout, from a whole run stopped after 18 checks.
+- Run 023, "Sign-off of the release layout": ``make signoff`` from a clean
+  checkout with both fixes of run 022, SIGNOFF PASS with 28 checks, and the
+  project's checks on it, of which only the RC fit misses.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
