@@ -1,7 +1,9 @@
 Sign-off of the release layout
 ==============================
 
-This is the whole sign-off of release 1.0. ``make signoff`` ran on a clean
+This was the whole sign-off of the first release 1.0 layout. Its placement
+tail missed the stage margin check, and run 022 derived the margins again,
+so release 1.0 moved to the layout of run 023. ``make signoff`` ran on a clean
 clone of commit 1c6cbc9 on 2026-12-20. It synthesized the RTL, built the
 layout, its pictures and its views and ran the floorplan check, all from
 committed files. The layout (DEF MD5 ``299d7a1fd41b``, 192,823 instances

@@ -85,6 +85,7 @@ The records are:
   hold at the macro inputs. Its row is sign-off's slack check on the layout.
 - Run 021, "Sign-off of the release layout": ``make signoff`` from a clean
   checkout, SIGNOFF PASS with 27 checks, and the project's checks on it.
+  Release 1.0 later moved to the layout of run 023.
 - Run 022, "Placement margin of 85 ps and the constant outputs' buffers":
   the layout with the margin derived on run 021, whose sign-off found one
   constant output over the slew limit and the placement tail again over
