@@ -35,6 +35,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 021    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
 022    2026-12-20  signoff    33.2      0.0       5.4                  0         21,922.0
 023    2026-12-20  signoff    34.8      0.0       5.1                  0         21,877.8
+024    2026-12-20  release    34.8      0.0       5.1                  0         21,877.8
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -94,6 +95,10 @@ The records are:
 - Run 023, "Sign-off of the release layout": ``make signoff`` from a clean
   checkout with both fixes of run 022, SIGNOFF PASS with 28 checks, and the
   project's checks on it, of which only the RC fit misses.
+- Run 024, "Release 1.0: the release bars": ``signoff run --release`` on
+  run 023's layout, SIGNOFF PASS with 29 checks and every recorded figure
+  equal, the read-back of the hand-off views, and a CI run beside it. Its
+  row repeats run 023's figures, since the layout is the same.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
