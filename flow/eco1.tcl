@@ -1,0 +1,206 @@
+# Sagamore-PRX release ECO
+
+# read the release layout
+set fragments $::env(PNR_FLOORPLAN_DIR)
+source $fragments/settings.tcl
+source $::env(ECO_SETTINGS)
+set pnr_from_db $::env(ECO_START)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] macro_pins.tcl]
+source [file join [file dirname [file normalize [info script]]] .. tools eco_repair.tcl]
+set_propagated_clock [all_clocks]
+set reports $::env(ECO_OUT)/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# The layout constraints give the SRAM clock pins 10 ps more hold
+# uncertainty than the registers, as the margin of the earlier stages. The
+# ECO asks its margin of every endpoint, the SRAM inputs included, so those
+# pins take the clock's own uncertainty here.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macros_master" *] \
+  -filter "name == wclk || name == rclk"]
+set_clock_uncertainty -hold $eco_clock_hold_uncertainty $macro_clock_pins
+
+# time the release with its extracted parasitics
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set summary [open $reports/eco1_summary.rpt w]
+proc hold_endpoints_under {margin} {
+  llength [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin]
+}
+puts $summary "start:  setup (slow) [format %.1f [worst_slack -max -corner slow]] ps,\
+  hold (fast) [format %.1f [worst_slack -min -corner fast]] ps,\
+  [hold_endpoints_under $eco_hold_margin] endpoints under $eco_hold_margin ps of hold,\
+  [hold_endpoints_under [expr {$eco_hold_margin + $eco_hold_beyond}]] under the repair's aim"
+
+# remember the cells as they stand
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+set start_instances [dict size $start_masters]
+
+# open the rows and the routes for changes
+remove_fillers
+global_route -start_incremental
+
+# Output drivers
+# The inverter after each output register was kept from repair, so 1,224
+# outputs leave through an INVx1. Each weak driver takes the size that the
+# settings give it, in place. A port buffer at every pin was tried first,
+# and the rows between the SRAM columns and the south edge had no room for
+# them: legalization moved 1,297 cells over 12 rows, one 64.7 um from its pin.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+set outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend outputs $bterm }
+}
+set output_sized 0
+foreach bterm $outputs {
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "NULL"} { error "eco: output [$bterm getName] has no driver" }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $eco_output_sizes $master]} {
+    # the driver stays kept from repair once it has its size
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [dict get $eco_output_sizes $master]]
+    $inst setDoNotTouch $kept
+    incr output_sized
+  } elseif {$master ni $eco_output_drivers} {
+    error "eco: output [$bterm getName] is driven by $master, which the settings do not name"
+  }
+}
+puts $summary "output drivers resized $output_sized"
+
+# A driver far from its pin still gives a slow edge through the wire. Those
+# outputs get a port buffer at the pin, where a few fit. The constant
+# outputs keep their tie buffers, but the release routed four of them round
+# the SRAM columns (ras1_side[24] through 237 um of wire for 35 um), since
+# their pins lie under the columns, where the core has no rows. A buffer by
+# the column routed no shorter, so those nets are only routed again.
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $place_port_buffer]
+set output_buffers 0
+set far [expr {round($eco_port_distance * [$block getDbUnitsPerMicron])}]
+set detours {}
+foreach bterm $outputs {
+  set port [get_ports [$bterm getName]]
+  set driver [net_driver [$bterm getNet]]
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {[sta::pin_sim_logic_value $driver_pin] in {0 1}} {
+    if {[get_property $port slew_max] > $eco_output_transition} { lappend detours [$bterm getNet] }
+    continue
+  }
+  lassign [centre $bterm] pin_x pin_y
+  lassign [centre $driver] driver_x driver_y
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $far} { continue }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [insert_buffer -buffer_cell $place_port_buffer -load_pins $port \
+    -buffer_name eco_port_buffer_$name -net_name eco_port_net_$name]
+  set_dont_touch $buffer
+
+  # place it inside the core by the pin, and let legalization find the site
+  set x [expr {min(max($pin_x - [$buffer_master getWidth] / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max($pin_y - [$buffer_master getHeight] / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr output_buffers
+}
+puts $summary "output port buffers added $output_buffers, constant outputs routed again [llength $detours]"
+
+# Hold
+# Hold buffers come from the delay cells and small LVT buffers only, as in
+# the flow, and keep the setup margin that sign-off is held to. Only the
+# endpoints under the margin are mended.
+set sizing_dont_use [lsearch -all -inline -not $tech(dont_use_synthesis) SDF*]
+set_dont_use $tech(dont_use_hold)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_hold_in_place $eco_hold_margin $eco_setup_margin $eco_hold_beyond
+unset_dont_use $tech(dont_use_hold)
+set_dont_use $sizing_dont_use
+puts $summary "placed:  setup (slow) [format %.1f [worst_slack -max -corner slow]] ps,\
+  hold (fast) [format %.1f [worst_slack -min -corner fast]] ps, before legalization and routing"
+
+# Legalize only the new and resized cells. Every cell of the release stays
+# where it is, so that only the nets of the changed cells are routed again.
+set added {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    lappend added $inst
+  } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+puts $summary "cells added [llength $added], resized [llength $resized], of $start_instances release instances with fill"
+
+# Take the wires off every net of a changed cell. The macro pins on those
+# nets get their stubs again, and the keep-outs by the macro pins stand while
+# the router works.
+set rerouted [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+foreach net $detours {
+  dict set rerouted [$net getName] 1
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts $summary "nets rerouted [dict size $rerouted]"
+add_macro_pin_stubs $macros_master $route_pin_stub_length
+add_macro_via_keepouts $macros_master $route_pin_via_keepout
+
+# route the changed nets
+global_route -end_incremental
+filler_placement $route_fill_cells
+global_connect
+detailed_route -top_routing_layer M7 \
+  -via_in_pin_bottom_layer $route_via_in_pin_layer -via_in_pin_top_layer $route_via_in_pin_layer \
+  -output_drc $reports/eco1_drc.rpt -verbose 1
+set report [open $reports/eco1_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts $summary "router violations $violations"
+remove_macro_via_keepouts
+
+# fill what is left, as the release's final stage does
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+puts $summary "instances [llength [$block getInsts]]"
+close $summary
+
+# write the ECO layout beside the release
+write_db $::env(ECO_OUT)/prx.final.odb
+write_def $::env(ECO_OUT)/prx.final.def
+write_verilog $::env(ECO_OUT)/prx.final.v

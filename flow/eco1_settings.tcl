@@ -1,0 +1,31 @@
+# Sagamore-PRX release ECO settings
+
+# hold margin at the fast corner, in both modes, and the setup margin that
+# hold repair keeps at the slow corner (ps)
+set eco_hold_margin 10.0
+set eco_setup_margin 25.0
+
+# Hold repair aims this far past the margin, for the wires that the router
+# gives the new buffers. Aimed at the margin alone, two endpoints read
+# 9.9 ps once routed and extracted (ps).
+set eco_hold_beyond 0.5
+
+# hold uncertainty of the SRAM clock pins, the clocks' own (ps)
+set eco_clock_hold_uncertainty 8.0
+
+# Output drivers
+# INVx4 is the least inverter whose output transition rises no faster with
+# load than the port buffer's at the slow corner (2.18 ps/fF against 2.73
+# for BUFx4, at 40 ps input slew and 10 fF). With INVx4, outputs whose
+# routes wind past the SRAM columns reached 108 to 124 ps at the pin, so the
+# drivers take INVx6, whose input adds 1.1 fF to the register's output.
+set eco_output_sizes {INVx1_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
+set eco_output_drivers {BUFx4_ASAP7_75t_L INVx4_ASAP7_75t_SL}
+
+# An output whose sized driver lies further than this from its pin gets a
+# port buffer at the pin (um)
+set eco_port_distance 80.0
+
+# A constant output whose edge at the pin is slower than this is routed
+# again (ps)
+set eco_output_transition 100.0
