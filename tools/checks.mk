@@ -7,7 +7,8 @@ include tools/synth.mk
 include tools/pnr.mk
 
 .PHONY: checks fourstate fourstate-rtl fourstate-synth fourstate-placed fourstate-bad slvt-share slvt-share-bad \
-  scan-netlist scan-shift scan-shift-bad rc-fit rc-fit-bad stage-margins stage-margins-bad stage-margins-derive ir-summary ir-summary-bad
+  scan-netlist scan-shift scan-shift-bad rc-fit rc-fit-bad stage-margins stage-margins-bad stage-margins-derive ir-summary ir-summary-bad \
+  output-drivers output-drivers-bad
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_PYTHON ?= python3
@@ -265,6 +266,53 @@ ir-summary-bad:
 	  cat $(CHECKS_DIR)/ir-case/over.log; exit 1; }
 	@echo "ir-summary: the bad case failed, as it must"
 
+# Output port drivers
+# Slew and drive of every output port of the routed layout at the slow corner,
+# timed by OpenROAD from the DEF. The router reads its own database faster,
+# but it gives no slew to the constant outputs' buffers.
+OUTPUTS_DIR ?= $(CHECKS_DIR)/outputs
+OUTPUTS_DEF ?= $(CHECKS_ROUTED_DEF)
+OUTPUTS_SPEF ?= $(BUILD)/views/prx_SS.spef
+OUTPUTS_SDC := constraints/prx_func.sdc
+OUTPUTS_LIBS = $(TECH_LIBS_SS) $(TECH_MACRO_LIB_TYPICAL)
+OUTPUTS_LIMIT := 120
+
+# The release 1.0 layout, whose kept INVx1 drivers miss the limit, with the
+# parasitics of its hand-off views
+OUTPUTS_BAD_DEF ?= $(PNR_DIR)/prx.final.def
+OUTPUTS_BAD_SPEF ?= $(BUILD)/views/prx_SS.spef
+
+# $(1) DEF, $(2) parasitics, $(3) folder
+define output_drivers_table
+	@mkdir -p $(3)
+	rm -f $(3)/output_drivers.tsv
+	set -o pipefail; CHECKS_LEFS="$(CHECKS_SCAN_LEFS)" CHECKS_DEF=$(1) CHECKS_LIBS="$(OUTPUTS_LIBS)" \
+	  CHECKS_SPEF=$(2) CHECKS_SDC=$(OUTPUTS_SDC) CHECKS_TABLE=$(3)/output_drivers.tsv \
+	  $(CHECKS_OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit scripts/output_drivers.tcl 2>&1 | \
+	  tee $(3)/output_drivers.log | grep -E '^(output drivers|Error|\[ERROR)'
+endef
+
+# $(1) folder
+OUTPUTS_JUDGE = $(CHECKS_PYTHON) scripts/output_drivers.py $(1)/output_drivers.tsv --liberty $(OUTPUTS_LIBS) \
+  --port-buffer $(TECH_PORT_DRIVER) --limit $(OUTPUTS_LIMIT) --report $(1)/output_drivers.rpt
+
+output-drivers: output-drivers-bad
+	$(call need,$(OUTPUTS_DEF) $(OUTPUTS_SPEF) $(OUTPUTS_LIBS))
+	@echo "output-drivers: $(OUTPUTS_DEF) with $(OUTPUTS_SPEF)"
+	$(call output_drivers_table,$(OUTPUTS_DEF),$(OUTPUTS_SPEF),$(OUTPUTS_DIR))
+	$(call OUTPUTS_JUDGE,$(OUTPUTS_DIR))
+
+output-drivers-bad:
+	$(call need,$(OUTPUTS_BAD_DEF) $(OUTPUTS_BAD_SPEF) $(OUTPUTS_LIBS))
+	@echo "output-drivers: release 1.0 layout $(OUTPUTS_BAD_DEF), which must fail"
+	$(call output_drivers_table,$(OUTPUTS_BAD_DEF),$(OUTPUTS_BAD_SPEF),$(OUTPUTS_DIR)/bad)
+	@if $(call OUTPUTS_JUDGE,$(OUTPUTS_DIR)/bad) > $(OUTPUTS_DIR)/bad/judge.log; then \
+	  echo "output-drivers: the bad layout passed"; exit 1; fi
+	@grep -E '^ports over $(OUTPUTS_LIMIT) ps: [1-9]' $(OUTPUTS_DIR)/bad/output_drivers.rpt || \
+	  { echo "output-drivers: the bad layout failed for another reason"; cat $(OUTPUTS_DIR)/bad/judge.log; exit 1; }
+	@grep -E '^(worst transition|drivers weaker|result)' $(OUTPUTS_DIR)/bad/output_drivers.rpt
+	@echo "output-drivers: the bad layout failed on transition, as it must"
+
 # All checks
 # A check whose design input is missing is listed as not run. Its bad case still
 # runs where it needs no design input. CHECKS_STRICT=1 fails on a check not run.
@@ -277,6 +325,7 @@ CHECKS_NEEDS_scan-shift = $(CHECKS_SCAN_DEF) $(CHECKS_SCAN_CHAINS)
 CHECKS_NEEDS_rc-fit = $(CHECKS_ROUTED_DEF) $(CHECKS_ROUTED_ODB)
 CHECKS_NEEDS_stage-margins = $(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING)
 CHECKS_NEEDS_ir-summary = $(CHECKS_IR_DIR)
+CHECKS_NEEDS_output-drivers = $(OUTPUTS_DEF) $(OUTPUTS_SPEF)
 
 missing_inputs = $(strip $(foreach file,$(1),$(if $(wildcard $(file)),,$(file))))
 
