@@ -85,17 +85,19 @@ views-check-eco1:
 	$(MAKE) views-check $(ECO1_VIEWS)
 
 # The project's checks on the ECO layout, with the output drivers, against
-# its sign-off run. The stage tables and scan chains are the release's.
+# its sign-off run. The stage tables and scan chains are the release's, and
+# the output check's bad case is the release layout.
 checks-eco1:
 	$(MAKE) checks CHECKS_DIR=$(BUILD)/checks-eco1 CHECKS_LIST="$(CHECKS_LIST) output-drivers" \
 	  CHECKS_SCAN_DEF=$(ECO1_DIR)/prx.final.def CHECKS_ROUTED_DEF=$(ECO1_DIR)/prx.final.def \
 	  CHECKS_SLVT_DESIGN=$(ECO1_DIR)/prx.final.def CHECKS_SIGNOFF_DIR=$(BUILD)/signoff/prx_eco1 \
 	  CHECKS_SIGNOFF_CONFIG=signoff/prx_eco1.toml OUTPUTS_DEF=$(ECO1_DIR)/prx.final.def \
-	  OUTPUTS_SPEF=$(ECO1_DIR)/prx.final.spef CHECKS_STRICT=$(CHECKS_STRICT)
+	  OUTPUTS_SPEF=$(ECO1_DIR)/prx.final.spef OUTPUTS_BAD_SPEF=$(ECO1_DIR)/release.spef CHECKS_STRICT=$(CHECKS_STRICT)
 
 # The whole sign-off of the ECO layout, and its release bars
 signoff-eco1:
 	@mkdir -p $(ECO1_DIR)/logs
+	rm -f $(ECO1_DIR)/logs/signoff.status
 	set -o pipefail; $(SIGNOFF) run signoff/prx_eco1.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 \
 	  | tee $(ECO1_DIR)/logs/signoff.log; echo $$? > $(ECO1_DIR)/logs/signoff.status
 

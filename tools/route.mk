@@ -5,7 +5,7 @@ ROUTE_RULES := 1
 
 include tools/pnr.mk
 
-.PHONY: cts route-global route eco final picture-final signoff signoff-release
+.PHONY: cts route-global route eco final picture-final signoff signoff-1.0 signoff-1.1 signoff-release
 
 # Thread counts are pinned, so that runs repeat exactly.
 ROUTE_THREADS := 8
@@ -134,16 +134,36 @@ $(PNR_DIR)/prx_overview.png: $(BUILD)/stamps/$(PNR_NAME)-picture-final.md5 flow/
 
 picture-final: $(PNR_DIR)/prx_routed.png $(PNR_DIR)/prx_overview.png
 
-# Everything from synthesis to GDS, the whole sign-off, then the project's own
-# checks, which run even when sign-off fails
+# Both releases from synthesis to GDS, each with its whole sign-off and the
+# project's own checks. Every step runs even when an earlier one fails, and
+# the summary at the end gives each result.
+SIGNOFF_STATUS = $(BUILD)/signoff-status
+
 signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) signoff-1.0
+	$(MAKE) signoff-1.1
+	@echo "signoff: results"
+	@for step in release-1.0 checks-1.0 release-1.1 checks-1.1; do \
+	  printf '  %-12s %s\n' $$step "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo 'not run')"; done
+	@! grep -qv '^pass$$' $(SIGNOFF_STATUS)/* && test $$(ls $(SIGNOFF_STATUS) | wc -l) -eq 4
+
+# Release 1.0: the layout of the flow
+signoff-1.0:
+	@mkdir -p $(PNR_DIR)/logs $(SIGNOFF_STATUS)
 	$(MAKE) synth
 	$(MAKE) final picture-final views check-floorplan
-	@mkdir -p $(PNR_DIR)/logs
-	set -o pipefail; $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
-	  echo $$? > $(PNR_DIR)/logs/signoff.status
-	$(MAKE) checks CHECKS_STRICT=1
-	@test "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+	set -o pipefail; if $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
+	  then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.0
+	if $(MAKE) checks CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.0
+
+# Release 1.1: the ECO on release 1.0's layout
+signoff-1.1:
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) eco1 picture-eco1 views-eco1
+	$(MAKE) signoff-eco1
+	if grep -qx 0 $(ECO1_DIR)/logs/signoff.status; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.1
+	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.1
 
 # The release bars on the layout that make signoff built
 signoff-release:
