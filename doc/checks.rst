@@ -38,6 +38,10 @@ on a bad input that is kept in ``tests/cases``.
    * - ``ir-summary``
      - Worst static IR drop on each rail, from sign-off's voltage files
      - 3% of the supply
+   * - ``output-drivers``
+     - Each output's driver cell, its distance to the pin and the transition
+       at the pin at SS, and the driver's drive against the port buffer's
+     - 120 ps, and no driver weaker than ``BUFx4_ASAP7_75t_L``
    * - ``check-floorplan``
      - Outline, notch, pin sides and order, macro placement and scan chains
        of the placed design
@@ -105,6 +109,19 @@ at another run with its variable, for example
    * - ``CHECKS_SIGNOFF_CONFIG``
      - ``signoff/prx.toml``
      - ``ir-summary``
+   * - ``OUTPUTS_DEF``, ``OUTPUTS_SPEF``
+     - ``CHECKS_ROUTED_DEF`` and ``build/views/prx_SS.spef``
+     - ``output-drivers``
+   * - ``OUTPUTS_BAD_DEF``, ``OUTPUTS_BAD_SPEF``
+     - ``build/pnr/prx.final.def`` and ``build/views/prx_SS.spef``, the
+       release 1.0 layout
+     - ``output-drivers-bad``
+
+``make checks`` runs the six checks above ``output-drivers`` on the release
+1.0 layout. ``make checks-eco1`` runs all seven on the release 1.1 layout
+in ``build/eco1``, against the sign-off run of ``signoff/prx_eco1.toml``,
+with the release's stage tables and scan chains, since the ECO keeps both.
+Its reports go to ``build/checks-eco1``.
 
 Four-state reset
 ----------------
@@ -339,6 +356,30 @@ the figures for each rail. In ``tests/cases/checks_ir/over`` VDD drops
 25.0 mV, which is 3.57% of 0.7 V, and the check fails (``make
 ir-summary-bad``).
 
+Output drivers
+--------------
+
+``scripts/output_drivers.tcl`` reads the routed DEF, the slow corner's
+libraries, the layout's extracted parasitics and the functional constraints
+(which load each source and raster output with 10 fF and the other outputs
+with 5 fF) in OpenROAD. For each output port it writes the cell that drives
+the port's net, the distance from the driver's output pin to the port's pin,
+the worse of the rise and fall transition at the port and at the driver's
+pin, and the load. ``scripts/output_drivers.py`` judges that table. A port
+fails when its transition exceeds 120 ps or when its driver is weaker than
+the port buffer. A driver's drive is read from the Liberty file: the slope
+of its output transition against load, at 40 ps input slew between the two
+load points round 10 fF, the worse of rise and fall. A driver whose slope
+exceeds the port buffer's (2.73 ps/fF) by more than 5% is weaker. A port
+with no driver or with two, a cell that no library holds, an empty or
+unparsed table and a missing input all fail.
+
+The bad case is the release 1.0 layout, whose 1,224 kept INVx1 drivers
+(9.42 ps/fF) fail on both counts (``make output-drivers-bad``). The
+transition is taken at the pin, where the parent meets it. Sign-off's slew
+check reads it at the driver's pin, so its figure for ``ras7_data[67]`` on
+release 1.0 was 306 ps where this check reads 326 ps.
+
 Results
 -------
 
@@ -481,6 +522,8 @@ Weaknesses
   output is not seen.
 - The stage tables and the sign-off run carry no run name. The stage margin
   check can only refuse a table newer than the layout that sign-off read.
+- The output check judges the slow corner and the functional mode only,
+  with the specification's port loads and no wire beyond the pin.
 - The RC fit leaves out nets without routed wire and fits vias as one
   resistance for each cut layer. OpenRCX merges via resistance into the wire
   segments, so the fitted via values are small and are not the vias' own.
