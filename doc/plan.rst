@@ -267,6 +267,16 @@ the hub. Each crosses at most about 150 um of wire in one cycle.
    * - Scan ports (shift)
      - 2.0 ns in and out
 
+Every input meets a port buffer (``BUFx4_ASAP7_75t_L``) by its pin, and the
+budgets assume the same cell driving each input. Every output leaves through
+a driver at least as strong as that buffer, by the slope of its output
+transition against load in the slow corner's Liberty, and its transition at
+the pin is 120 ps or less at SS with the port loads of the constraints
+(10 fF on source and raster outputs, 5 fF on the others). Release 1.0 missed
+this, and release 1.1 meets it by ECO. Hold keeps 10 ps of margin at FF in
+both modes, the SRAM inputs included, so that the few ps that flat timing
+at the parent can add stay covered. Setup at SS keeps 25 ps.
+
 Stage margins
 ~~~~~~~~~~~~~
 
