@@ -32,7 +32,7 @@ clean:
 SIGNOFF ?= signoff
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-flow ci-early ci-route ci-routed ci-equivalence ci-eco1 ci-layout
+.PHONY: ci ci-function ci-flow ci-early ci-route ci-routed ci-equivalence ci-layout
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
@@ -52,18 +52,10 @@ ci-flow:
 	time $(MAKE) check-floorplan
 	$(MAKE) -j2 ci-early ci-routed
 
+# The release ECO (make eco1) is left out. Run after the proofs, beside the
+# routed layout checks, it took CI from 29 to 38 minutes.
 ci-routed: ci-route
 	$(MAKE) -j2 ci-equivalence ci-layout
-
-# The release ECO follows the proofs, since no two makes run side by side,
-# and both end within the time of the layout checks beside them. Its frozen
-# check compares it with the release layout just built, and the output check
-# judges its drivers, with the release layout as the case that must fail.
-ci-eco1:
-	time $(MAKE) eco1
-	time $(SIGNOFF) run signoff/prx_eco1.toml -j 2 --only frozen --out $(BUILD)/signoff/ci-eco1
-	time $(MAKE) output-drivers OUTPUTS_DEF=$(BUILD)/eco1/prx.final.def OUTPUTS_SPEF=$(BUILD)/eco1/prx.final.spef \
-	  OUTPUTS_BAD_SPEF=$(BUILD)/eco1/release.spef
 
 ci-route:
 	time $(MAKE) final
@@ -72,7 +64,6 @@ ci-route:
 
 ci-equivalence:
 	time $(MAKE) equivalence
-	$(MAKE) ci-eco1
 
 ci-early:
 	time $(SIGNOFF) run signoff/prx.toml -j 4 --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/ci-early

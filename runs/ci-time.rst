@@ -62,3 +62,17 @@ path is synthesis, placement, the route and the layout checks.
 The longest step left is sign-off's routing check on the routed layout,
 about 20 minutes with six jobs, which the project cannot shorten without
 dropping it. Both runs passed (exit 0).
+
+The release ECO
+---------------
+
+A clean clone of commit 45d0d2e ran ``.ci/run`` with ``HOME`` unset on
+2026-12-21, with the release 1.1 ECO in CI: ``make eco1``, sign-off's
+frozen check of ``signoff/prx_eco1.toml`` and the output driver check,
+after the equivalence proofs and beside the routed layout checks. It
+passed in 38 min 20 s, against 29 min 20 s for the last run without them
+(commit b0f612b), both beside a whole sign-off run with six jobs. The ECO
+steps took 8 min 40 s, 5 min 19 s and 4 min 4 s, and the routed layout
+checks beside them took 28 min 10 s instead of about 20 minutes, since all
+of them shared the cores. That is past the aim of 30 minutes, so CI does
+not run the ECO, and ``make signoff`` builds and signs it off.
