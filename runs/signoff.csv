@@ -16,3 +16,20 @@ prx,setup_slack_ns,0.034762
 prx,synth_cells,70923
 prx,timed_endpoints,87481
 prx,wire_length_um,941480
+prx_eco1,bench_cycles,2057
+prx_eco1,bench_first_beat_latency_cycles,14
+prx_eco1,bench_primitives_per_cycle,2.4
+prx_eco1,bench_window_gap_cycles,12
+prx_eco1,cell_area_um2,15141.5
+prx_eco1,core_area_um2,42328.9
+prx_eco1,die_area_um2,44125.2
+prx_eco1,excepted_endpoints,9448
+prx_eco1,exceptions,12
+prx_eco1,hold_slack_ns,0.010518
+prx_eco1,max_delays_ns,26.222
+prx_eco1,period_ns,0.741
+prx_eco1,power_mw,141.809
+prx_eco1,setup_slack_ns,0.034772
+prx_eco1,synth_cells,70923
+prx_eco1,timed_endpoints,87481
+prx_eco1,wire_length_um,945333
