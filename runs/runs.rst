@@ -36,6 +36,9 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 022    2026-12-20  signoff    33.2      0.0       5.4                  0         21,922.0
 023    2026-12-20  signoff    34.8      0.0       5.1                  0         21,877.8
 024    2026-12-20  release    34.8      0.0       5.1                  0         21,877.8
+025    2026-12-21  eco        34.8      0.0       10.5                 0         21,999
+026    2026-12-21  signoff    34.8      0.0       10.5                 0         21,999
+027    2026-12-21  release    @R26_SETUP@      0.0       @R26_HOLD@                 0         21,999
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -99,6 +102,18 @@ The records are:
   run 023's layout, SIGNOFF PASS with 29 checks and every recorded figure
   equal, the read-back of the hand-off views, and a CI run beside it. Its
   row repeats run 023's figures, since the layout is the same.
+- Run 025, "Release 1.1: the ECO on the release layout": the output
+  drivers sized in place, port buffers at six far pins, four constant
+  outputs routed again and hold repaired to 10.5 ps where it missed, on run
+  023's layout, with why each change was chosen. Its row is sign-off's
+  slack on the ECO layout (frozen, slack and electrical checks), and the
+  DRC count is the router's.
+- Run 026, "Sign-off of release 1.1": ``make signoff-1.1`` from a clean
+  checkout, the whole sign-off of ``signoff/prx_eco1.toml`` with the frozen
+  check and the ECO's goals, the project's checks on the ECO layout and the
+  read-back of its views.
+- Run 027, "Release 1.1: the release bars": ``signoff run --release`` on
+  run 026's layout. Its row repeats run 026's figures.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
