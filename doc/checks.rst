@@ -1,10 +1,12 @@
 Project checks
 ==============
 
-Sagamore-PRX is signed off by the sign-off command, which judges function,
+Sagamore-PRX is judged by the sign-off command, which checks function,
 timing, layout and power from its own configuration. A few targets of the
 specification are not measured there. The project's own scripts cover them,
-and each one runs as a make target. Every script fails when it cannot run (a
+and each one runs as a make target. A layout counts as signed off against
+the requirements only when sign-off passes and every one of these scripts
+passes on it. Every script fails when it cannot run (a
 missing file, a line it cannot parse, a crash), and each one was seen to fail
 on a bad input that is kept in ``tests/cases``.
 

@@ -41,8 +41,9 @@ The release bars pass although ``signoff/pending`` holds the RC fit row.
 Sign-off treats a row whose key names none of its checks as the project's
 own, and judges only its own checks. The project's RC fit target (flow item
 2: 95% of nets over 20 um within 10%) is still missed at 51.4% (run 023),
-so the release is signed off by sign-off but does not meet every target of
-the requirements. The README says so beside the release.
+so sign-off passes on the release, but the release is not signed off
+against the requirements, which also ask that the project's own scripts
+pass. The README says so beside the release.
 
 Hand-off views
 --------------
