@@ -385,6 +385,41 @@ release 1.0 was 306 ps where this check reads 326 ps.
 Results
 -------
 
+The latest results are those of release 1.1 (run 026), from ``make
+checks-eco1 CHECKS_STRICT=1`` after its whole sign-off, and of release 1.0
+(run 023), from ``make checks CHECKS_STRICT=1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (run 023)
+     - Release 1.1 (run 026)
+   * - ``fourstate``
+     - Pass
+     - Pass, 373 checks on the RTL, the synthesized and the ECO netlist
+   * - ``slvt-share``
+     - Pass, 6.4% of logic instances
+     - Pass, 6.3% (6,366 of 100,710)
+   * - ``scan-shift``
+     - Pass, 16 of 16 chains
+     - Pass, 16 of 16 chains through the hold buffers
+   * - ``rc-fit``
+     - Fail, 51.4%
+     - Fail, 53.3% (7,070 of 13,273)
+   * - ``stage-margins``
+     - Pass, tail loss 83.5, 48.7 and 11.3 ps
+     - Pass, tail loss 83.5, 48.7 and 11.1 ps
+   * - ``ir-summary``
+     - Pass, 2.13% and 2.08%
+     - Pass, 2.13% and 2.08%
+   * - ``output-drivers``
+     - Fail (its bad case), 1,230 outputs over 120 ps, worst 409.3 ps,
+       1,224 INVx1 drivers
+     - Pass, worst 100.8 ps, no weak driver
+
+The earliest run of the checks follows.
+
 The checks ran with ``make checks`` on 20 December 2026 on run 009, the
 first routed layout (fourth synthesis with ``MAP_PERIOD`` at 8, 70,806
 synthesized instances, setup WNS 27.0 ps after routing). The layout checks
