@@ -38,6 +38,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 024    2026-12-20  release    34.8      0.0       5.1                  0         21,877.8
 025    2026-12-21  eco        34.8      0.0       10.5                 0         21,999
 026    2026-12-21  signoff    34.8      0.0       10.5                 0         21,999
+027    2026-12-21  release    34.8      0.0       10.5                 0         21,999
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -111,6 +112,9 @@ The records are:
   checkout, the whole sign-off of ``signoff/prx_eco1.toml`` with the frozen
   check and the ECO's goals, the project's checks on the ECO layout and the
   read-back of its views.
+- Run 027, "Release 1.1: the release bars": ``signoff run --release`` on
+  run 026's layout, SIGNOFF PASS with 30 checks and every recorded figure
+  within its bound. Its row repeats run 026's figures.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

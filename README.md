@@ -28,8 +28,9 @@ unchanged, and `make signoff` from a clean checkout builds both layouts
 and signs off both configurations: release 1.0 with `signoff/prx.toml` and
 release 1.1 with `signoff/prx_eco1.toml`, which holds the layout to release
 1.0 by sign-off's frozen check. The whole sign-off of release 1.1 gave
-**SIGNOFF PASS prx_eco1, 29 checks passed** (run 026). Its release bars
-(`signoff run --release`) have not been run yet.
+**SIGNOFF PASS prx_eco1, 29 checks passed** (run 026), and its release
+bars (`signoff run --release`, run 027) gave **SIGNOFF PASS prx_eco1, 30
+checks passed**, the recorded figures included.
 
 Neither release is signed off against the requirements. They count a design
 as signed off when one run gives SIGNOFF PASS at every level and the
@@ -54,7 +55,7 @@ does not contain. Only its SIGNOFF PASS counts as signed off by sign-off.
 | Layout | DEF MD5 `7d18269daa72`, 194,137 instances with fill, written by `make eco1` from release 1.0's layout |
 | Change from 1.0 | 1,224 output inverters sized from INVx1 to INVx6, 6 port buffers at far output pins, 532 hold buffers, 4 constant outputs routed again; outline, pins, ports, logic and clock tree unchanged (frozen check) |
 | Sign-off | run 026, 2026-12-21: SIGNOFF PASS prx_eco1, 29 checks, the frozen check and both ECO goals included |
-| Release bars | not run yet |
+| Release bars | run 027, 2026-12-21: SIGNOFF PASS prx_eco1, 30 checks, every recorded figure within its bound |
 | Open | the RC fit target, 53.3% against 95% (own row in `signoff/pending`) |
 | Hand-off views | `make views-eco1`; read back against run 026 (`doc/integration.rst`) |
 
