@@ -39,7 +39,7 @@ on both layouts: 51.4% of the nets over 20 um within 10% of extraction on
 release 1.0 (run 023) and 53.3% on release 1.1 (run 026), against 95%,
 after the three attempts of runs 012, 017 and 018. Sign-off itself passes
 on both (runs 023 and 026), because it does not judge the project's own
-row in `signoff/pending`. Of the other own checks, all pass on both
+row in `tb/pending`. Of the other own checks, all pass on both
 layouts except the output driver check, which release 1.0 fails; that is
 what the ECO mends.
 
@@ -56,7 +56,7 @@ does not contain. Only its SIGNOFF PASS counts as signed off by sign-off.
 | Change from 1.0 | 1,224 output inverters sized from INVx1 to INVx6, 6 port buffers at far output pins, 532 hold buffers, 4 constant outputs routed again; outline, pins, ports, logic and clock tree unchanged (frozen check) |
 | Sign-off | run 026, 2026-12-21: SIGNOFF PASS prx_eco1, 29 checks, the frozen check and both ECO goals included |
 | Release bars | run 027, 2026-12-21: SIGNOFF PASS prx_eco1, 30 checks, every recorded figure within its bound |
-| Open | the RC fit target, 53.3% against 95% (own row in `signoff/pending`) |
+| Open | the RC fit target, 53.3% against 95% (own row in `tb/pending`) |
 | Hand-off views | `make views-eco1`; read back against run 026 (`doc/integration.rst`) |
 
 ## Release 1.0
@@ -155,7 +155,7 @@ described in `doc/flow.rst`.
 
 ## Open items
 
-- RC fit (own check, `signoff/pending`): 53.3% of the nets over 20 um on
+- RC fit (own check, `tb/pending`): 53.3% of the nets over 20 um on
   the release 1.1 layout (51.4% on release 1.0) are within 10% of
   extraction against 95%. Runs 017 and 018 show what limits it: the
   router's estimate reads about 8% over sign-off's extraction at the
