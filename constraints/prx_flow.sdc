@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] prx_func.sdc]
 set_input_delay {*}$gclk_ports -max 370 [get_ports {scan_en test_mode}]
 set_input_delay {*}$gclk_ports -min 0 [get_ports {scan_en test_mode}]
 # scan_en and test_mode change only between shift and capture, while the
-# tester holds the clocks, so their setup at 741 ps is left out. Hold stays
+# tester holds the clocks, so their setup at the functional period is left out. Hold stays
 # checked.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 

@@ -1,6 +1,11 @@
 # Sagamore-PRX functional mode
 
-set gclk_period 741
+# The 1.5 GHz grade gives its period before it reads this file.
+if {[info exists grade_gclk_period]} {
+  set gclk_period $grade_gclk_period
+} else {
+  set gclk_period 741
+}
 set rclk_period 10000
 
 # Clocks

@@ -509,6 +509,39 @@ counts. At 16 the placed design has 93,939 instances, at 8 it has 83,295 and
 at 4 it has 79,722. ``MAP_PERIOD`` is 8, the value nearest 85,000 (see the
 sizing record among the run records).
 
+1.5 GHz grade
+-------------
+
+The 1.5 GHz grade is the same RTL in the same outline, with the same pins in
+the same order, so that the parent can place either grade without a change
+to its floorplan. gclk runs at 667 ps at SS with the same uncertainties and
+5% OCV. rclk, scan shift, the modes and the port budgets in ps are those of
+the 1.35 GHz grade. Its constraints are ``constraints/prx_1500_func.sdc`` and
+``constraints/prx_1500_flow.sdc``, which set the period and read the
+functional and layout constraints. Shift mode reads
+``constraints/prx_shift.sdc`` as it stands. The layout settings are
+``flow/pnr_1500.toml``, which gives only what differs from
+``flow/pnr.toml``.
+
+Stage margins of the 1.5 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Run
+   * - Placement
+     - 90 ps
+     - the 1.35 GHz grade's
+   * - Clock tree
+     - 70 ps
+     - the 1.35 GHz grade's
+   * - Global route
+     - 25 ps
+     - the 1.35 GHz grade's
+
 Integration
 -----------
 

@@ -48,6 +48,36 @@ foreach gate $sram_gates {
   $clock_pin connect [[$driver findITerm A] getNet]
   puts "cts: [$gate getName] moved from [$leaf getName] to [[[$driver findITerm A] getNet] getName]"
 }
+
+# Clock the listed registers one level up the tree, from the input of the
+# buffer that drives them
+foreach pattern $cts_early_registers {
+  foreach cell [get_cells -quiet $pattern] {
+    # skip the buffers that repair names after the register
+    set inst [$block findInst [get_full_name $cell]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} { continue }
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "cts: [$inst getName] is not clocked by a tree buffer"
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    puts "cts: [$inst getName] moved from [$leaf getName] to [[[$driver findITerm A] getNet] getName]"
+  }
+}
+
+# Delay rclk's tree at its root
+set rclk_net [[$block findBTerm rclk] getNet]
+for {set stage 0} {$stage < $cts_rclk_delay_stages} {incr stage} {
+  set buffer [insert_buffer -buffer_cell $cts_delay_buffer -net [$rclk_net getName] \
+    -buffer_name rclk_delay_$stage -net_name rclk_delay_net_$stage]
+  set_dont_touch $buffer
+}
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_tree.rpt
 

@@ -11,8 +11,23 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule",
 
 
 def read_settings(path=None):
-    with open(path or SETTINGS, "rb") as handle:
-        return tomllib.load(handle)
+    """Layout settings. A file that names a base takes that file's settings and replaces the keys it gives."""
+    path = Path(path or SETTINGS)
+    with open(path, "rb") as handle:
+        settings = tomllib.load(handle)
+    base = settings.pop("base", None)
+    if base is None:
+        return settings
+    merged = read_settings(path.parent / base)
+    for section, values in settings.items():
+        if not isinstance(values, dict) or section not in merged:
+            merged[section] = values
+            continue
+        for key, value in values.items():
+            if key not in merged[section]:
+                raise SystemExit(f"{path}: [{section}] {key} is not a setting of {base}")
+            merged[section][key] = value
+    return merged
 
 
 def open_text(path):

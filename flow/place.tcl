@@ -18,8 +18,27 @@ global_connect
 # keep signals on M2 to M7, since M8 and M9 carry the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Hold the listed clock gates beside their enable's pin, in the row at the
+# pin's height, while the placer places the rest around them
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set held_gates {}
+foreach {gate port} $place_gates_at_pins {
+  set inst [$block findInst $gate]
+  set bterm [$block findBTerm $port]
+  if {$inst eq "NULL" || $bterm eq "NULL"} { error "place: no gate $gate or port $port" }
+  set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+  set row_height [expr {round($grid_row_height * $units)}]
+  set row [expr {round(double($pin_y - [$core yMin]) / $row_height)}]
+  $inst setLocation [expr {[$core xMin] + round($place_gate_pin_distance * $units)}] [expr {[$core yMin] + $row * $row_height}]
+  $inst setPlacementStatus FIRM
+  lappend held_gates $inst
+}
+
 # place for timing
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach inst $held_gates { $inst setPlacementStatus PLACED }
 
 # repair at the slow corner, then legalize
 estimate_parasitics -placement

@@ -73,6 +73,10 @@ foreach bterm [$block getBTerms] {
       $kept swapMaster [[ord::get_db] findMaster $place_port_buffer]
       incr resized_cells
     }
+    if {[$bterm getIoType] eq "OUTPUT" && [dict exists $place_output_driver_sizes [[$kept getMaster] getName]]} {
+      $kept swapMaster [[ord::get_db] findMaster [dict get $place_output_driver_sizes [[$kept getMaster] getName]]]
+      incr resized_cells
+    }
     set_dont_touch [$kept getName]
     incr kept_cells
     continue
@@ -90,4 +94,4 @@ foreach bterm [$block getBTerms] {
   set_dont_touch $buffer
   incr port_buffers
 }
-puts "port buffers: $port_buffers inserted, $kept_cells kept ($resized_cells output buffers given the port buffer's cell), $split_ties constant outputs given their own tie"
+puts "port buffers: $port_buffers inserted, $kept_cells kept ($resized_cells output drivers resized), $split_ties constant outputs given their own tie"

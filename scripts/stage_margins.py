@@ -18,6 +18,7 @@ TAIL = 0.10
 PERCENTILE = 99.9
 MIN_ENDPOINTS = 1000
 ROUND_PS = 5.0
+SECTION = "Stage margins"
 
 
 class Failure(Exception):
@@ -36,12 +37,12 @@ def data_lines(path):
             yield number, line
 
 
-def read_margins(plan):
+def read_margins(plan, title=SECTION):
     """Setup margin of each stage in ps, from the specification's stage margin table."""
     text = Path(plan).read_text()
-    section = re.search(r"^Stage margins\n~+\n(.*?)(?=^\S[^\n]*\n[-~=]{3,}\n|\Z)", text, re.S | re.M)
+    section = re.search(rf"^{re.escape(title)}\n~+\n(.*?)(?=^\S[^\n]*\n[-~=]{{3,}}\n|\Z)", text, re.S | re.M)
     if not section:
-        raise Failure(f"{plan}: no section 'Stage margins'")
+        raise Failure(f"{plan}: no section '{title}'")
     margins = {}
     for stage, value in re.findall(r"\*\s+-\s+([A-Za-z ]+?)\s*\n\s+-\s+(\d+(?:\.\d+)?)\s*ps", section.group(1)):
         if stage in STAGES:
@@ -66,9 +67,9 @@ def read_settings(path):
     return margins
 
 
-def compare_margins(plan, settings):
+def compare_margins(plan, settings, title=SECTION):
     """Differences between the flow's settings and the specification's table."""
-    plan_margins = read_margins(plan)
+    plan_margins = read_margins(plan, title)
     flow_margins = read_settings(settings)
     print(f"stage_margins: specification {format_margins(plan_margins)}")
     print(f"stage_margins: {settings} {format_margins(flow_margins)}")
@@ -202,7 +203,7 @@ def derive(args):
 # Table against settings
 
 def table(args):
-    mismatches = compare_margins(args.plan, args.settings)
+    mismatches = compare_margins(args.plan, args.settings, args.section)
     for mismatch in mismatches:
         print(f"stage_margins: {mismatch}")
     print(f"stage_margins: {'FAIL, the flow and the specification differ' if mismatches else 'PASS, the flow uses the specification margins'}")
@@ -212,8 +213,8 @@ def table(args):
 # Check of a routed run
 
 def check(args):
-    margins = read_margins(args.plan)
-    mismatches = compare_margins(args.plan, args.settings) if args.settings else []
+    margins = read_margins(args.plan, args.section)
+    mismatches = compare_margins(args.plan, args.settings, args.section) if args.settings else []
     stages = read_stages(args.stage, args.layout)
     signoff, worst = read_signoff(args.signoff)
     failing = {key: value for key, value in signoff.items() if value < 0}
@@ -279,6 +280,7 @@ def main():
     command = sub.add_parser("table", help="the flow's margins against the specification's table")
     command.add_argument("--plan", default="doc/plan.rst")
     command.add_argument("--settings", default="flow/pnr.toml")
+    command.add_argument("--section", default=SECTION, help="title of the margin section in the plan")
     command.set_defaults(handler=table)
 
     command = sub.add_parser("check", help="judge a routed run's stage tables against sign-off")
@@ -288,6 +290,7 @@ def main():
     command.add_argument("--signoff", required=True, help=signoff_help)
     command.add_argument("--layout", help="the layout that sign-off read; no stage table may be newer")
     command.add_argument("--report", required=True)
+    command.add_argument("--section", default=SECTION, help="title of the margin section in the plan")
     command.set_defaults(handler=check)
 
     args = parser.parse_args()

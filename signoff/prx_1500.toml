@@ -1,0 +1,34 @@
+# Sagamore-PRX sign-off configuration, release 1.2 (1.5 GHz grade)
+
+include = ["signoff/prx_1500.limits.toml", "signoff/prx.common.toml"]
+design = "designs/prx_1500.json"
+
+# The grade's layout flow writes under build/1500 (make final-1500)
+[files]
+synth = "$grade_dir/synth/prx.synth.v"
+def = "$grade_dir/pnr/prx.final.def"
+gds = "$grade_dir/pnr/prx.final.gds"
+
+[vars]
+grade_dir = "build/1500"
+parent_dir = "build/eco1"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/prx_1500_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prx_shift.sdc"]
+
+# Drop-in for the parent: the ports, pins, pin order and outline of release 1.1
+[frozen]
+start = "$parent_dir/prx.final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade replaces release 1.1 in the parent's floorplan, so its boundary must be release 1.1's"
+
+# Hold margin at FF in both modes, the SRAM inputs included
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
