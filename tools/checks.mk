@@ -202,10 +202,12 @@ CHECKS_STAGE_PLACE ?= $(PNR_DIR)/reports/place_endpoints.tsv
 CHECKS_STAGE_CTS ?= $(PNR_DIR)/reports/cts_endpoints.tsv
 CHECKS_STAGE_GRT ?= $(PNR_DIR)/reports/grt_endpoints.tsv
 CHECKS_STAGE_REPORTS = $(CHECKS_STAGE_PLACE) $(CHECKS_STAGE_CTS) $(CHECKS_STAGE_GRT)
+CHECKS_SM_SETTINGS ?= $(PNR_SETTINGS)
+CHECKS_SM_SECTION ?= $(PNR_MARGIN_SECTION)
 
 stage-margins: stage-margins-bad
 	$(call need,$(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING) $(CHECKS_ROUTED_DEF))
-	$(CHECKS_PYTHON) scripts/stage_margins.py check --plan doc/plan.rst --settings flow/pnr.toml \
+	$(CHECKS_PYTHON) scripts/stage_margins.py check --plan doc/plan.rst --settings $(CHECKS_SM_SETTINGS) --section "$(CHECKS_SM_SECTION)" \
 	  --stage place=$(CHECKS_STAGE_PLACE) --stage cts=$(CHECKS_STAGE_CTS) --stage grt=$(CHECKS_STAGE_GRT) \
 	  --signoff $(CHECKS_SIGNOFF_TIMING) --layout $(CHECKS_ROUTED_DEF) --report $(CHECKS_DIR)/stage_margins.rpt
 
@@ -232,8 +234,8 @@ CHECKS_SM_ARGS = --plan $(CHECKS_SM_CASE)/margins.rst $(foreach stage,place cts 
 
 stage-margins-bad:
 	@mkdir -p $(CHECKS_DIR)/stage-case
-	@echo "stage-margins: flow/pnr.toml against the specification's table"
-	$(CHECKS_PYTHON) scripts/stage_margins.py table --plan doc/plan.rst --settings flow/pnr.toml
+	@echo "stage-margins: $(CHECKS_SM_SETTINGS) against the specification's table"
+	$(CHECKS_PYTHON) scripts/stage_margins.py table --plan doc/plan.rst --settings $(CHECKS_SM_SETTINGS) --section "$(CHECKS_SM_SECTION)"
 	@echo "stage-margins: $(CHECKS_SM_CASE) with signoff_pass.tsv, which must pass"
 	$(CHECKS_PYTHON) scripts/stage_margins.py check $(CHECKS_SM_ARGS) --settings $(CHECKS_SM_CASE)/pnr.toml \
 	  --signoff $(CHECKS_SM_CASE)/signoff_pass.tsv --report $(CHECKS_DIR)/stage-case/pass.rpt > $(CHECKS_DIR)/stage-case/pass.log
@@ -273,7 +275,7 @@ ir-summary-bad:
 OUTPUTS_DIR ?= $(CHECKS_DIR)/outputs
 OUTPUTS_DEF ?= $(CHECKS_ROUTED_DEF)
 OUTPUTS_SPEF ?= $(BUILD)/views/prx_SS.spef
-OUTPUTS_SDC := constraints/prx_func.sdc
+OUTPUTS_SDC ?= constraints/prx_func.sdc
 OUTPUTS_LIBS = $(TECH_LIBS_SS) $(TECH_MACRO_LIB_TYPICAL)
 OUTPUTS_LIMIT := 120
 

@@ -21,6 +21,9 @@ PNR_PLACE_THREADS := 8
 export PNR_TOP ?= prx
 export PNR_NETLIST ?= $(BUILD)/synth/$(PNR_TOP).synth.v
 export PNR_SDC ?= constraints/prx_flow.sdc
+PNR_SETTINGS ?= flow/pnr.toml
+# Section of the specification that gives the settings' stage margins
+PNR_MARGIN_SECTION ?= Stage margins
 export PNR_TECH_TCL := $(TECH_DIR)/tech.tcl
 export PNR_TRACKS_TCL := $(TECH_DIR)/tracks.tcl
 export PNR_RC_TCL ?= $(abspath $(PNR_DIR))/layer_rc.tcl
@@ -30,7 +33,7 @@ export PNR_FLOW := $(abspath flow)
 
 PNR_LEFS = $(TECH_CELL_LEFS) $(TECH_MACRO_LEF)
 PNR_SDC_FILES := $(wildcard constraints/*.sdc)
-PNR_COMMON := flow/pnr.toml flow/layout_data.py flow/read_design.tcl $(PNR_SDC_FILES) $(TECH_DIR)/tech.tcl $(PNR_RC_TCL)
+PNR_COMMON := flow/pnr.toml $(PNR_SETTINGS) flow/layout_data.py flow/read_design.tcl $(PNR_SDC_FILES) $(TECH_DIR)/tech.tcl $(PNR_RC_TCL)
 
 # Wire values: the kit's, with the per-layer values fitted to extraction in
 # place of its own. The fitted via values are left out, because extraction
@@ -43,7 +46,7 @@ $(abspath $(PNR_DIR))/layer_rc.tcl: $(PNR_PLATFORM_RC) flow/layer_rc.tcl
 # Settings that are not files go into the stamps through this file
 $(PNR_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "top=$(PNR_TOP) floorplan_threads=$(PNR_FLOORPLAN_THREADS) place_threads=$(PNR_PLACE_THREADS) rc=$(PNR_RC_TCL)" > $@.new
+	@echo "top=$(PNR_TOP) settings=$(PNR_SETTINGS) floorplan_threads=$(PNR_FLOORPLAN_THREADS) place_threads=$(PNR_PLACE_THREADS) rc=$(PNR_RC_TCL)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Floorplan: outline, macros, pins, taps, grid and scan flops
@@ -54,14 +57,14 @@ $(BUILD)/stamps/$(PNR_NAME)-floorplan.md5: $(PNR_FLOORPLAN_INPUTS)
 
 $(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def $(PNR_DIR)/power_sources.toml &: $(BUILD)/stamps/$(PNR_NAME)-floorplan.md5
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs $(PNR_DIR)/scan
-	$(PNR_PYTHON) scripts/stage_margins.py table --plan doc/plan.rst --settings flow/pnr.toml
-	$(PNR_PYTHON) flow/size_outline.py --netlist $(PNR_NETLIST) --top $(PNR_TOP) --lef $(PNR_LEFS) \
+	$(PNR_PYTHON) scripts/stage_margins.py table --plan doc/plan.rst --settings $(PNR_SETTINGS) --section "$(PNR_MARGIN_SECTION)"
+	$(PNR_PYTHON) flow/size_outline.py --settings $(PNR_SETTINGS) --netlist $(PNR_NETLIST) --top $(PNR_TOP) --lef $(PNR_LEFS) \
 	  --tap $(TECH_TAP_CELL) --report $(PNR_DIR)/reports/outline.rpt
-	$(PNR_PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --top $(PNR_TOP) --lef $(PNR_LEFS) \
+	$(PNR_PYTHON) flow/floorplan.py --settings $(PNR_SETTINGS) --netlist $(PNR_NETLIST) --top $(PNR_TOP) --lef $(PNR_LEFS) \
 	  --tracks $(TECH_DIR)/tracks.tcl --out $(PNR_FLOORPLAN_DIR)
 	set -o pipefail; PNR_THREADS=$(PNR_FLOORPLAN_THREADS) $(PNR_LAYPNR) -exit flow/floorplan.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/floorplan.log
-	$(PNR_PYTHON) flow/power_sources.py --def $(PNR_DIR)/floorplan.def --out $(PNR_DIR)/power_sources.toml
+	$(PNR_PYTHON) flow/power_sources.py --settings $(PNR_SETTINGS) --def $(PNR_DIR)/floorplan.def --out $(PNR_DIR)/power_sources.toml
 
 floorplan: $(PNR_DIR)/floorplan.def
 
@@ -79,11 +82,11 @@ $(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/reports/regions.rpt &: $(BU
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs $(PNR_DIR)/scan
 	set -o pipefail; PNR_THREADS=$(PNR_PLACE_THREADS) $(PNR_LAYPNR) -exit flow/place_global.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/place_global.log
-	$(PNR_PYTHON) flow/scan_stitch.py --flops $(PNR_DIR)/scan/flops.tsv --tcl $(PNR_DIR)/scan/stitch.tcl \
+	$(PNR_PYTHON) flow/scan_stitch.py --settings $(PNR_SETTINGS) --flops $(PNR_DIR)/scan/flops.tsv --tcl $(PNR_DIR)/scan/stitch.tcl \
 	  --report $(PNR_DIR)/reports/scan_chains.rpt
 	set -o pipefail; PNR_THREADS=$(PNR_PLACE_THREADS) $(PNR_LAYPNR) -exit flow/place.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/place.log
-	$(PNR_PYTHON) flow/regions.py --def $(PNR_DIR)/place.def --lef $(PNR_LEFS) --report $(PNR_DIR)/reports/regions.rpt
+	$(PNR_PYTHON) flow/regions.py --settings $(PNR_SETTINGS) --def $(PNR_DIR)/place.def --lef $(PNR_LEFS) --report $(PNR_DIR)/reports/regions.rpt
 	@cat $(PNR_DIR)/reports/place_summary.rpt
 
 place: $(PNR_DIR)/place.def $(PNR_DIR)/reports/regions.rpt
@@ -107,7 +110,7 @@ check-floorplan: $(PNR_DIR)/place.def
 	@if $(PNR_PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def --lef $(PNR_LEFS) \
 	  > $(PNR_DIR)/logs/check_floorplan_bad.log; then echo "check-floorplan: the bad floorplan passed"; exit 1; \
 	  else echo "check-floorplan: the bad floorplan was rejected"; fi
-	$(PNR_PYTHON) scripts/check_floorplan.py $(PNR_DIR)/place.def --lef $(PNR_LEFS)
+	$(PNR_PYTHON) scripts/check_floorplan.py $(PNR_DIR)/place.def --settings $(PNR_SETTINGS) --lef $(PNR_LEFS)
 	cmp -s $(PNR_DIR)/power_sources.toml flow/power_sources.toml || \
 	  { echo "check-floorplan: flow/power_sources.toml differs from the floorplan's straps (make power-sources)"; exit 1; }
 

@@ -77,7 +77,7 @@ $(PNR_DIR)/route.odb $(PNR_DIR)/route.def &: $(BUILD)/stamps/$(PNR_NAME)-route.m
 route: $(PNR_DIR)/route.odb
 
 # ECO on the routed database: extracted timing, and repair where it misses
-ROUTE_ECO_INPUTS := $(PNR_DIR)/route.odb $(ROUTE_COMMON) flow/eco.tcl
+ROUTE_ECO_INPUTS := $(PNR_DIR)/route.odb $(ROUTE_COMMON) flow/eco.tcl tools/eco_repair.tcl
 $(eval $(call stamp,$(PNR_NAME)-eco,$(ROUTE_ECO_INPUTS)))
 $(BUILD)/stamps/$(PNR_NAME)-eco.md5: $(ROUTE_ECO_INPUTS)
 
@@ -134,19 +134,65 @@ $(PNR_DIR)/prx_overview.png: $(BUILD)/stamps/$(PNR_NAME)-picture-final.md5 flow/
 
 picture-final: $(PNR_DIR)/prx_routed.png $(PNR_DIR)/prx_overview.png
 
-# Both releases from synthesis to GDS, each with its whole sign-off and the
-# project's own checks. Every step runs even when an earlier one fails, and
-# the summary at the end gives each result.
+# All three configurations from synthesis to GDS, each with its whole
+# sign-off and the project's own checks. The layouts are built one after
+# another, since two makes side by side would rewrite the same content stamps.
+# The sign-offs then run side by side, each in its own folder, since one after
+# another they take over five hours. With --record they run one at a time,
+# because each rewrites runs/signoff.csv. Every step runs even when an earlier
+# one fails, and the summary at the end gives each result.
 SIGNOFF_STATUS = $(BUILD)/signoff-status
+SIGNOFF_PARALLEL ?= $(if $(SIGNOFF_RECORD),1,3)
+SIGNOFF_STEPS := release-1.0 checks-1.0 release-1.1 checks-1.1 release-1.2 checks-1.2
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) signoff-1.0
-	$(MAKE) signoff-1.1
+	$(MAKE) signoff-layouts
+	-$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-run-1.0 signoff-run-1.1 signoff-run-1.2
+	$(MAKE) signoff-checks
 	@echo "signoff: results"
-	@for step in release-1.0 checks-1.0 release-1.1 checks-1.1; do \
+	@for step in $(SIGNOFF_STEPS); do \
 	  printf '  %-12s %s\n' $$step "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo 'not run')"; done
-	@! grep -qv '^pass$$' $(SIGNOFF_STATUS)/* && test $$(ls $(SIGNOFF_STATUS) | wc -l) -eq 4
+	@! grep -qv '^pass$$' $(SIGNOFF_STATUS)/* && test $$(ls $(SIGNOFF_STATUS) | wc -l) -eq 6
+
+.PHONY: signoff-layouts signoff-run-1.0 signoff-run-1.1 signoff-run-1.2 signoff-checks signoff-1.2
+
+signoff-layouts:
+	@mkdir -p $(PNR_DIR)/logs $(SIGNOFF_STATUS)
+	$(MAKE) synth
+	$(MAKE) final picture-final views check-floorplan
+	$(MAKE) eco1 picture-eco1 views-eco1
+	$(MAKE) synth-1500
+	$(MAKE) final-1500 picture-1500 views-1500 check-floorplan-1500
+
+signoff-run-1.0:
+	@mkdir -p $(PNR_DIR)/logs $(SIGNOFF_STATUS)
+	set -o pipefail; if $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
+	  then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.0
+
+signoff-run-1.1:
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) signoff-eco1
+	if grep -qx 0 $(ECO1_DIR)/logs/signoff.status; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.1
+
+signoff-run-1.2:
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) signoff-1500-run
+	if grep -qx 0 $(GRADE_DIR)/logs/signoff.status; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.2
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_STATUS)
+	if $(MAKE) checks CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.0
+	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.1
+	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.2
+
+# Release 1.2: the 1.5 GHz grade alone
+signoff-1.2:
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) synth-1500
+	$(MAKE) final-1500 picture-1500 views-1500 check-floorplan-1500
+	$(MAKE) signoff-run-1.2
+	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.2
 
 # Release 1.0: the layout of the flow
 signoff-1.0:

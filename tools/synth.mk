@@ -9,6 +9,7 @@ DESIGN_JSON ?= design.json
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= constraints/prx_func.sdc
 MAP_PERIOD ?=
+SYNTH_CLOCK_LATENCY ?=
 SYNTH_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
 
 design_field = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('$(1)') or []))" 2>/dev/null)
@@ -20,7 +21,7 @@ SYNTH_NAME := $(subst /,-,$(SYNTH_DIR))
 # Settings that are not files go into the stamp through this file
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "top=$(SYNTH_TOP) map_period=$(MAP_PERIOD) threads=$(SYNTH_THREADS) files=$(SYNTH_FILES) include=$(SYNTH_INCLUDES)" > $@.new
+	@echo "top=$(SYNTH_TOP) map_period=$(MAP_PERIOD) clock_latency=$(SYNTH_CLOCK_LATENCY) threads=$(SYNTH_THREADS) files=$(SYNTH_FILES) include=$(SYNTH_INCLUDES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(call stamp,$(SYNTH_NAME),$(SYNTH_FILES) $(DESIGN_JSON) $(SYNTH_DIR)/settings.txt tools/synth.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/tech.tcl))
@@ -30,7 +31,7 @@ $(SYNTH_DIR)/$(SYNTH_TOP).synth.v $(SYNTH_DIR)/cells.rpt &: $(BUILD)/stamps/$(SY
 	@test -n "$(SYNTH_TOP)" -a -n "$(SYNTH_FILES)" || { echo "synth: $(DESIGN_JSON) names no top or files"; exit 1; }
 	@echo "synth: $(SYNTH_TOP) into $(SYNTH_DIR), $(SYNTH_THREADS) threads"
 	set -o pipefail; gatesyn tools/synth.tcl top=$(SYNTH_TOP) "files=$(SYNTH_FILES)" "include=$(SYNTH_INCLUDES)" \
-	  tech=$(TECH_DIR)/tech.tcl sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) map_period=$(MAP_PERIOD) \
+	  tech=$(TECH_DIR)/tech.tcl sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) map_period=$(MAP_PERIOD) clock_latency=$(SYNTH_CLOCK_LATENCY) \
 	  2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells.rpt
 

@@ -53,6 +53,15 @@ set_clock_gating -cells $tech(clock_gate)
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# The port budgets count from the registers' mean clock arrival, so the
+# tree's delay cancels at the ports. By default synthesis adds it to the
+# launch alone, which put the reset-to-ready paths 97 to 111 ps short. A
+# given latency makes it count the tree only behind the clock gates.
+if {[info exists option(clock_latency)] && $option(clock_latency) ne ""} {
+  set_clock_latency $option(clock_latency) [get_clocks gclk]
+  puts "synth: gclk latency $option(clock_latency) ps, the tree counted only behind clock gates"
+}
+
 # Build and write
 file mkdir $out
 file delete -force $out/stages $out/hints

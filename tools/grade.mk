@@ -1,0 +1,42 @@
+# The 1.5 GHz grade: the same flow with the grade's constraints and settings,
+# in build folders of its own
+
+ifndef GRADE_RULES
+GRADE_RULES := 1
+
+include tools/route.mk
+
+.PHONY: synth-1500 place-1500 cts-1500 route-global-1500 route-1500 eco-1500 final-1500 check-floorplan-1500 \
+  picture-1500 checks-1500 signoff-1500-run signoff-1500-release
+
+GRADE_DIR ?= $(BUILD)/1500
+GRADE_VARS = SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=constraints/prx_1500_func.sdc SYNTH_CLOCK_LATENCY=1 \
+  PNR_DIR=$(GRADE_DIR)/pnr PNR_NETLIST=$(GRADE_DIR)/synth/prx.synth.v PNR_SDC=constraints/prx_1500_flow.sdc \
+  PNR_RC_TCL=$(abspath $(GRADE_DIR)/pnr)/layer_rc.tcl PNR_SETTINGS=flow/pnr_1500.toml PNR_MARGIN_SECTION='Stage margins of the 1.5 GHz grade'
+
+synth-1500 place-1500 cts-1500 route-global-1500 route-1500 eco-1500 final-1500 check-floorplan-1500:
+	$(MAKE) $(patsubst %-1500,%,$@) $(GRADE_VARS)
+
+picture-1500:
+	$(MAKE) $(GRADE_DIR)/pnr/prx_routed.png $(GRADE_VARS)
+
+# The project's checks on the grade's layout, with the output drivers, against
+# its sign-off run. The output check's bad case is the release 1.0 layout.
+checks-1500:
+	$(MAKE) checks $(GRADE_VARS) CHECKS_DIR=$(BUILD)/checks-1500 CHECKS_LIST="$(CHECKS_LIST) output-drivers" \
+	  CHECKS_SIGNOFF_DIR=$(BUILD)/signoff/prx_1500 CHECKS_SIGNOFF_CONFIG=signoff/prx_1500.toml \
+	  OUTPUTS_DEF=$(GRADE_DIR)/pnr/prx.final.def OUTPUTS_SPEF=$(GRADE_DIR)/views/prx_SS.spef \
+	  OUTPUTS_SDC=constraints/prx_1500_func.sdc CHECKS_STRICT=$(CHECKS_STRICT)
+
+# The whole sign-off of the grade, and its release bars
+signoff-1500-run:
+	@mkdir -p $(GRADE_DIR)/logs
+	rm -f $(GRADE_DIR)/logs/signoff.status
+	set -o pipefail; $(SIGNOFF) run signoff/prx_1500.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 \
+	  | tee $(GRADE_DIR)/logs/signoff.log; echo $$? > $(GRADE_DIR)/logs/signoff.status
+
+signoff-1500-release:
+	set -o pipefail; $(SIGNOFF) run signoff/prx_1500.toml -j $(ROUTE_SIGNOFF_JOBS) --release \
+	  --out $(BUILD)/signoff/release-1500 2>&1 | tee $(GRADE_DIR)/logs/signoff_release.log
+
+endif
