@@ -40,6 +40,9 @@ foreach {gate port} $place_gates_at_pins {
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach inst $held_gates { $inst setPlacementStatus PLACED }
 
+# add the spare cells among the placed logic
+source [file join [file dirname [info script]] spares.tcl]
+
 # repair at the slow corner, then legalize
 estimate_parasitics -placement
 repair_design
