@@ -8,7 +8,7 @@ include tools/pnr.mk
 
 .PHONY: checks fourstate fourstate-rtl fourstate-synth fourstate-placed fourstate-bad slvt-share slvt-share-bad \
   scan-netlist scan-shift scan-shift-bad rc-fit rc-fit-bad stage-margins stage-margins-bad stage-margins-derive ir-summary ir-summary-bad \
-  output-drivers output-drivers-bad
+  output-drivers output-drivers-bad spares spares-bad
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_PYTHON ?= python3
@@ -315,6 +315,26 @@ output-drivers-bad:
 	@grep -E '^(worst transition|drivers weaker|result)' $(OUTPUTS_DIR)/bad/output_drivers.rpt
 	@echo "output-drivers: the bad layout failed on transition, as it must"
 
+# Spare cells of the layout, by kind and region, with a spare whose input is
+# left open as the bad case
+CHECKS_SPARES_DEF ?= $(CHECKS_ROUTED_DEF)
+CHECKS_SPARES_LEFS = $(TECH_CELL_LEFS) $(TECH_MACRO_LEF)
+
+spares: spares-bad
+	$(call need,$(CHECKS_SPARES_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) scripts/spares_report.py $(CHECKS_SPARES_DEF) --settings $(PNR_SETTINGS) --lef $(CHECKS_SPARES_LEFS) \
+	  --report $(CHECKS_DIR)/spares.rpt
+
+spares-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "spares: tests/cases/spares_untied.def, which must fail"
+	@if $(CHECKS_PYTHON) scripts/spares_report.py tests/cases/spares_untied.def --settings $(PNR_SETTINGS) \
+	  --lef $(CHECKS_SPARES_LEFS) > $(CHECKS_DIR)/spares_bad.log 2>&1; then echo "spares: the bad case passed"; exit 1; fi
+	@grep -q 'spare_nor2_0/B: not tied' $(CHECKS_DIR)/spares_bad.log || { echo "spares: the bad case failed for another reason"; \
+	  cat $(CHECKS_DIR)/spares_bad.log; exit 1; }
+	@echo "spares: the bad case failed, as it must"
+
 # All checks
 # A check whose design input is missing is listed as not run. Its bad case still
 # runs where it needs no design input. CHECKS_STRICT=1 fails on a check not run.
@@ -328,6 +348,7 @@ CHECKS_NEEDS_rc-fit = $(CHECKS_ROUTED_DEF) $(CHECKS_ROUTED_ODB)
 CHECKS_NEEDS_stage-margins = $(CHECKS_STAGE_REPORTS) $(CHECKS_SIGNOFF_TIMING)
 CHECKS_NEEDS_ir-summary = $(CHECKS_IR_DIR)
 CHECKS_NEEDS_output-drivers = $(OUTPUTS_DEF) $(OUTPUTS_SPEF)
+CHECKS_NEEDS_spares = $(CHECKS_SPARES_DEF)
 
 missing_inputs = $(strip $(foreach file,$(1),$(if $(wildcard $(file)),,$(file))))
 

@@ -23,7 +23,7 @@ picture-1500:
 # The project's checks on the grade's layout, with the output drivers, against
 # its sign-off run. The output check's bad case is the release 1.0 layout.
 checks-1500:
-	$(MAKE) checks $(GRADE_VARS) CHECKS_DIR=$(BUILD)/checks-1500 CHECKS_LIST="$(CHECKS_LIST) output-drivers" \
+	$(MAKE) checks $(GRADE_VARS) CHECKS_DIR=$(BUILD)/checks-1500 CHECKS_LIST="$(CHECKS_LIST) output-drivers spares" \
 	  CHECKS_SIGNOFF_DIR=$(BUILD)/signoff/prx_1500 CHECKS_SIGNOFF_CONFIG=signoff/prx_1500.toml \
 	  OUTPUTS_DEF=$(GRADE_DIR)/pnr/prx.final.def OUTPUTS_SPEF=$(GRADE_DIR)/views/prx_SS.spef \
 	  OUTPUTS_SDC=constraints/prx_1500_func.sdc CHECKS_STRICT=$(CHECKS_STRICT)

@@ -74,7 +74,7 @@ power-sources: $(PNR_DIR)/power_sources.toml
 
 # Placement: a first placement for scan stitching, then timing-driven placement and repair
 PNR_PLACE_INPUTS := $(PNR_DIR)/floorplan.def $(PNR_COMMON) $(PNR_DIR)/settings.txt \
-  flow/place_global.tcl flow/scan_stitch.py flow/scan_stitch.tcl flow/place.tcl flow/port_buffers.tcl flow/regions.py flow/floorplan.py
+  flow/place_global.tcl flow/scan_stitch.py flow/scan_stitch.tcl flow/place.tcl flow/port_buffers.tcl flow/regions.py flow/floorplan.py flow/spares.tcl
 $(eval $(call stamp,$(PNR_NAME)-place,$(PNR_PLACE_INPUTS)))
 $(BUILD)/stamps/$(PNR_NAME)-place.md5: $(PNR_PLACE_INPUTS)
 
