@@ -516,31 +516,121 @@ The 1.5 GHz grade is the same RTL in the same outline, with the same pins in
 the same order, so that the parent can place either grade without a change
 to its floorplan. gclk runs at 667 ps at SS with the same uncertainties and
 5% OCV. rclk, scan shift, the modes and the port budgets in ps are those of
-the 1.35 GHz grade. Its constraints are ``constraints/prx_1500_func.sdc`` and
+the 1.35 GHz grade, so each port path loses the 74 ps by which the period
+shrinks. Its constraints are ``constraints/prx_1500_func.sdc`` and
 ``constraints/prx_1500_flow.sdc``, which set the period and read the
 functional and layout constraints. Shift mode reads
 ``constraints/prx_shift.sdc`` as it stands. The layout settings are
 ``flow/pnr_1500.toml``, which gives only what differs from
-``flow/pnr.toml``.
+``flow/pnr.toml``, and ``make final-1500`` builds the grade under
+``build/1500``.
+
+Closing the period
+~~~~~~~~~~~~~~~~~~
+
+Four classes of path bind at 667 ps. Each is closed where it arises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - What binds
+     - Fix
+   * - ``src*_valid`` to the sources' ingress clock gates
+     - Wire. The tree clocks each gate about 100 ps ahead of the mean
+       arrival, by the gate and the buffers behind its 130 registers, and a
+       gate placed freely sat 60 to 100 um from its pin.
+     - Placement. Each gate is held beside its pin, 8 um inside the core,
+       during global placement, and its enable logic follows it. Before the
+       tree, the layout constraints time the gates 80 ps early.
+   * - ``u_grst_sync.sync_q`` to every ``src*_ready`` and ``ras*_valid``
+     - Wire. The reset synchronizer forces all 16 outputs low, across both
+       arms of the L.
+     - Useful skew. The register is clocked one tree level early, about
+       25 ps ahead of the mean arrival, inside the 33 ps that sign-off allows
+       port registers at this period.
+   * - ``u_window.pair_oldest`` to ``u_window.window_limit``, and the source
+       queue counts ``u_src*.used_q``
+     - Gate delay. The oldest drain pointer is a tree of serial-number
+       comparisons over eight rasters, about 25 gates deep.
+     - Vt and sizing. Repair swaps the cells of these paths to SLVT: a third
+       of the window unit's cells are SLVT.
+   * - The register port's paths from rclk to gclk, for hold in shift mode
+     - Clock balance. rclk's tree of 77 registers was 112 ps ahead of gclk's
+       at FF.
+     - Six buffers at the root of rclk's tree bring it to gclk's arrival.
+
+Synthesis for the grade gives gclk a latency of 1 ps, so that its estimate
+counts the clock tree only behind the clock gates. Without it, the estimate
+adds the tree to the launch of every port path, reads the reset paths
+111 ps short, and relaxes the whole clock.
+
+Vt plan
+~~~~~~~
+
+LVT is the base flavour: clock buffers, port buffers and hold cells are
+LVT. Synthesis maps at SS with both flavours and takes SLVT where a path
+needs it, flip-flops and clock gates included, and repair at each layout
+stage swaps cells on failing paths to SLVT, so that SLVT goes where gate
+delay binds. On the grade's layout most SLVT cells are inverters and
+buffers of the repair (3,555), then simple gates, 437 scan flops and 293
+clock gates. On the grade's layout of run
+031 SLVT makes 7.3% of the logic instances (7,362 of 101,473), against
+6.3% on release 1.1 and a cap of 35%. Its SLVT cells leak 100.0 uW of the
+block's 237.5 uW of cell leakage at TT, and would leak 9.9 uW as LVT, so
+SLVT costs 90.2 uW at TT (513 uW of 1.95 mW at SS), from
+``scripts/vt_leakage.py``. The cap leaves room for more, but the grade's
+remaining paths are wire-bound and gain nothing from it.
+
+Hold and outputs
+~~~~~~~~~~~~~~~~
+
+The flow of the grade holds 10 ps of hold at FF in both modes, the SRAM
+inputs included: the clock tree and global route stages repair hold to
+10 ps, and the routed ECO repairs every endpoint still under 10 ps to
+10.5 ps, with the SRAM clock pins at the clocks' own uncertainty, and then
+repairs slew and capacitance. Each kept output inverter is sized from INVx1
+to INVx6 before placement, and the layout constraints limit the transition
+at every output to 100 ps, so that repair buffers the long nets to the
+pins. The specification asks 120 ps.
 
 Stage margins of the 1.5 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's margins follow the rule of the 1.35 GHz grade (see Stage
+margins), applied to its own runs. Run 031, built with that grade's
+margins of 90, 70 and 25 ps, was timed by sign-off's slack checks, and
+``scripts/stage_margins.py derive`` gave the 99.9th percentile of each
+stage's tail loss:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Setup margin
-     - Run
+     - Derived
+     - Tail loss, run 031
    * - Placement
-     - 90 ps
-     - the 1.35 GHz grade's
+     - 110 ps
+     - 105 ps
+     - 104.4 ps
    * - Clock tree
      - 70 ps
-     - the 1.35 GHz grade's
+     - 60 ps
+     - 55.8 ps
    * - Global route
      - 25 ps
-     - the 1.35 GHz grade's
+     - 15 ps
+     - 10.6 ps
+
+The placement tail reaches 181 ps of slack at 667 ps, and its largest losses
+are the ingress and beat registers of the sources and the crossbar's data
+registers, which keep 60 to 90 ps at sign-off. The placement margin takes
+one step of 5 ps above the derived value, because the loss grows with the
+margin: on the 1.35 GHz grade it rose from 83.6 to 86.3 ps as the margin
+went from 80 to 85 ps (runs 021 and 022). The clock tree and global route
+keep the 1.35 GHz grade's margins, which are above the derived values, so
+that those stages repair as much as before.
 
 Integration
 -----------
