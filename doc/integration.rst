@@ -71,14 +71,19 @@ Views
 
 ``make views-eco1`` writes the views of the release 1.1 layout in
 ``build/eco1`` into ``build/eco1/views``, and ``make views`` those of the
-release 1.0 layout in ``build/pnr`` into ``build/views``. Each reads the
-layout as it lies and never starts the layout flow, so run ``make eco1``
-or ``make final`` first. Each runs again only when the content of the
-layout, the constraints or its scripts changes, and took about 4 minutes
-on 2 threads. ``make signoff`` builds the views of both releases. Point
+release 1.0 layout in ``build/pnr`` into ``build/views``. ``make
+views-1500`` writes those of the 1.5 GHz grade's layout in
+``build/1500/pnr`` into ``build/1500/views``, from the grade's functional
+constraints (``constraints/prx_1500_func.sdc``, ``gclk`` at 667 ps) and
+the common shift constraints. Each reads the layout as it lies and never
+starts the layout flow, so run ``make eco1``, ``make final`` or ``make
+final-1500`` first. Each runs again only when the content of the layout,
+the constraints or its scripts changes, and took 3 to 4 minutes on 2
+threads. ``make signoff`` builds the views of both releases. Point
 ``VIEWS_DIR`` and the ``VIEWS_ODB``, ``VIEWS_DEF`` and ``VIEWS_GDS``
-variables at other folders to make the views of a copy of a layout. The views are never
-committed.
+variables at other folders to make the views of a copy of a layout, and
+``VIEWS_SDC_func`` and ``VIEWS_SDC_shift`` at the working constraints of
+another grade. The views are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -660,18 +665,97 @@ on ``gclk`` (300 ps and 8 ps on ``rclk``), and 5% on-chip variation on cells
 and nets, as the specification's sign-off limits give them.
 
 The Liberty models are written from the routed block with its extracted
-parasitics, under the functional constraints without the driving cells,
-because the model writer would count the clock port's driver into every
-arc. Their arcs are tables of input slew and output load, so they do not
-depend on the budgets. Give the model your real drivers and loads at the
-parent. Hold inside the block is met by 10.5 ps at FF in both modes (run
-026), against 5.1 ps in release 1.0, because hold inside a block can read a
-few ps worse in flat timing at the parent than alone. Time hold at the
-parent with the flat block as well as with the model. The margin holds
-with the specification's BUFx4 driving each input. The model itself is
-written without driving cells, and in that session hold at FF reads 4.9 ps,
-from ``scan_in[7]`` to the first flop of its chain, with an ideal edge at
-the pin.
+parasitics, under the functional constraints with the specification's
+loads on the outputs and its ``BUFx4_ASAP7_75t_L`` on each data input,
+taken from the library of the model's own corner. The clock ports get no
+driver. The model writer leaves every driver out of the arcs: the release
+1.1 models came out the same, byte for byte, with no driver, with the
+driver on the data inputs and with it on every input. The arcs are tables
+of the transition at the pin and of the output load, so they depend
+neither on the driver nor on the budgets. Written from the release 1.1
+layout under the 1.5 GHz grade's constraints (``gclk`` at 667 ps), the
+models came out the same again.
+
+At the parent, give each input of the model its real driver, or the
+specification's BUFx4 with ``set_driving_cell`` until the driver is known,
+and give each output its real load. An undriven input has an ideal edge at
+the pin, and the model then reads hold there several ps worse than the
+flat block with the driver (at FF, 8.8 ps at ``scan_in[7]`` and 12.7 ps at
+``ras0_credit``). With the driver, the model reads within 0.5 ps of the
+flat block at most inputs. It reads better where the input's wire inside
+the block is long, because your timer takes the pin for one lumped
+capacitance. Time hold at these inputs with the flat block:
+
+.. list-table:: Inputs whose hold reads over 2 ps better through the model than flat, with the driver (release 1.1)
+   :header-rows: 1
+
+   * - Input
+     - Pin capacitance in the FF model (fF)
+     - FF (ps)
+     - SS (ps)
+   * - ``ras1_credit``
+     - 18.7
+     - 5.8
+     - 8.6
+   * - ``ras0_credit``
+     - 21.6
+     - 5.4
+     - 7.2
+   * - ``scan_in[4]``
+     - 15.2
+     - 3.8
+     - 5.2
+   * - ``scan_in[13]``
+     - 15.2
+     - 3.6
+     - 4.8
+   * - ``scan_in[2]``
+     - 13.2
+     - 3.4
+     - 3.7
+   * - ``scan_in[5]``
+     - 11.2
+     - 3.2
+     - 3.7
+   * - ``ras2_credit``
+     - 11.3
+     - 3.2
+     - 3.5
+   * - ``ras4_credit``
+     - 12.7
+     - 3.1
+     - 3.2
+   * - ``src7_data[31]``
+     - 11.2
+     - 2.6
+     - 2.5
+   * - ``ras6_credit``
+     - 11.7
+     - 2.1
+     - 2.0
+   * - ``src7_data[21]``
+     - 9.1
+     - 2.0
+     - 2.0
+
+These figures come from every data input of the release 1.1 views, timed
+in OpenSTA flat and through the model in the wrapper of the model check,
+with the same drivers and loads, outside the check (see Reading the views
+back). At FF 63 of the 1,096 data inputs read hold more than 0.5 ps better
+through the model, and none more than 0.5 ps worse. At SS 75 read better
+by more than 0.5 ps, and ``src2_valid`` reads 2.2 ps worse. At the four
+inputs where it was tried (FF), the router's own timer gave the same
+figures as OpenSTA on both sides, to 0.1 ps. Setup at the same inputs
+reads worse through the model, by up to 6.4 ps at FF and 9.6 ps at SS
+(``ras1_credit``).
+
+Hold inside the block is met by 10.5 ps at FF in both modes (run 026),
+against 5.1 ps in release 1.0, because hold inside a block can read a few
+ps worse in flat timing at the parent than alone. Time hold at the parent
+with the flat block as well as with the model. The margin holds with the
+specification's BUFx4 driving each input. In OpenSTA with ``prx_func.sdc``
+of the release 1.1 views, ``scan_in[7]`` has 12.6 ps of hold at FF, and
+4.9 ps with an ideal edge at its pin.
 
 The model writer leaves out the path exceptions that name ``-to`` or
 ``-through``. Here those are the bounds on the crossings between ``rclk``
@@ -764,9 +848,11 @@ stand-alone constraints must catch.
        ``VIEWS_SIGNOFF_REPORT``.
    * - ``views-check-model``
      - OpenSTA (``sta``)
-     - Slack through 14 sample ports of the model in a wrapper against the
-       flat block, both with the port delays counted from the clock pin,
-       within 5 ps, at SS and FF.
+     - Slack through 15 sample ports of the model in a wrapper against the
+       flat block, within 5 ps, at SS and FF. Both sides have the
+       specification's driver on each data input and its loads, and count
+       the port delays from the clock pin. The report ends with the worst
+       hold of the sampled ports on each side.
 
 Run ``make -k views-check`` to see every part even when one fails. Each part
 writes its report into ``build/views/check``: ``layout.rpt``,
@@ -790,6 +876,16 @@ PASS prx_eco1). The read-back took 21 minutes on 2 threads, beside the
 release bars of run 027, and every part passed, the three bad cases
 failing as they must. Release 1.0's views passed the same read-back against
 run 023 (run 024).
+
+The model check was then changed to drive the inputs on both sides, as
+below, and run again. The views were rebuilt from the same layout with
+``make views-eco1`` in a build folder of their own (3.4 minutes on 2
+threads), and read back with ``make -k views-check-eco1`` against a copy of
+the release 1.1 sign-off report (SIGNOFF PASS prx_eco1, with run 026's
+figures) in 18.7 minutes on 2 threads. The models, SPEF and stand-alone
+constraints came out the same as before. The three bad cases failed as
+they must, the layout check and the slack read-back passed again with the
+figures below, and the model check failed at ``ras0_credit``.
 
 Every part of the layout check passed: 2,709 of 2,709 signal pins in the
 abstract on the DEF's layer and place (34 on the north edge, 83 on the
@@ -850,21 +946,68 @@ differs from the SPEF of sign-off's slack check only in the date line.
 Every figure is within 0.4 ps of sign-off's; functional setup at TT reads
 0.4 ps above it.
 
-The model check compares 14 ports, setup and hold, at SS and FF (56 arcs).
-Both sides are timed with the input and output delays counted from the
-clock pin, not from the mean register arrival, so input hold and output
-setup slack are negative by about the insertion delay. That is expected
-and is no miss. All 56 arcs agree within 0.5 ps (setup from
-``src5_ready`` at FF). On an earlier layout (DEF MD5 ``516fc741ca1b``) the
-SS model gave hold from ``src0_valid`` 5.5 ps worse than the flat block.
-The cause in the model writer was not found. On both releases that arc
-agrees within 0.1 ps. Because the cause is unknown, time hold at the parent
-with the flat block as well as with the model.
+The model check compares 15 ports, setup and hold, at SS and FF (60 arcs),
+with the specification's driver on each data input on both sides. Both
+sides are timed with the input and output delays counted from the clock
+pin, not from the mean register arrival, so input hold and output setup
+slack are negative by about the insertion delay. That is expected and is
+no miss. 56 of the 60 arcs agree within 2.1 ps. The four arcs of
+``ras0_credit`` differ by more than the 5 ps tolerance, because the model
+lumps the 21.6 fF of its pin (see Timing budgets and the models).
 
+.. list-table:: Model check with the drivers, release 1.1 (ps)
+   :header-rows: 1
+
+   * - Port
+     - Corner
+     - Hold, flat
+     - Hold, model
+     - Setup, flat
+     - Setup, model
+   * - ``scan_in[7]``
+     - FF
+     - -117.0
+     - -115.6
+     - 411.9
+     - 410.6
+   * - ``scan_in[7]``
+     - SS
+     - -172.9
+     - -171.4
+     - 434.2
+     - 432.8
+   * - ``ras0_credit``
+     - FF
+     - -91.4
+     - -86.0
+     - 425.7
+     - 419.7
+   * - ``ras0_credit``
+     - SS
+     - -145.7
+     - -138.5
+     - 447.0
+     - 439.4
+
+``scan_in[7]`` has the worst hold of the sampled ports on both sides at
+both corners, and reads 1.4 ps better through the model at FF and 1.5 ps
+at SS. Run 026's check, with an ideal edge at the inputs on both sides,
+found all 56 arcs of 14 ports within 0.5 ps, but that comparison left the
+driver's effect out.
+
+On an earlier layout (DEF MD5 ``516fc741ca1b``) the SS model gave hold from
+``src0_valid`` 5.5 ps worse than the flat block. The cause in the model
+writer was not found. On both releases that arc agrees within 0.1 ps with
+an ideal edge, and reads 1.0 ps (FF) and 1.2 ps (SS) better through the
+model with the driver. Because the cause is unknown, time hold at the
+parent with the flat block as well as with the model.
+
+The model's own session gives the worst hold at SS as 18.0 ps, at the
+output ``ras0_data[65]``, where sign-off and the read-back give 21.8 ps.
+It does so with and without the drivers, and the difference was not looked
+into.
 Each timing read-back lists 270 drivers without parasitics, the same in every
-mode and corner, which were not looked into. The model runs warn that the
-two derates on ``fakeregfile_128x64`` find no such cell, since the wrapper
-holds only the model.
+mode and corner, which were not looked into.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -874,7 +1017,18 @@ What was not checked
 - The abstract was read in KLayout only. An earlier layout's abstract was
   read once by OpenROAD's LEF reader outside the check. No parent was
   placed or routed with either.
-- The models were read only through the wrapper of the model check. Their
-  arcs for the reset pins and the unsampled ports were not compared.
+- The models were read only through the wrapper of the model check.
+  Outside the check every input was compared once, with the drivers (see
+  Timing budgets and the models). The reset pins then read their
+  maximum-delay slack larger through the model, by 132 ps (``grst_n``) and
+  57 ps (``rrst_n``) at FF and by 230 ps and 94 ps at SS, against bounds of
+  1,111 ps and 14 ns. That was not looked into. The outputs were compared
+  only at the sampled ports.
+- The 1.5 GHz grade's views were built and read back only from the
+  release 1.1 layout under the grade's constraints, since the grade's
+  layout had not been built. Their slack read-back cannot run without the
+  grade's sign-off report. Read back against release 1.1's sign-off
+  instead, functional setup came out 73.6 to 74.0 ps lower, as the 74 ps
+  between the periods gives, and the other figures within 0.1 ps.
 - No timing model of shift mode or of TT was written.
 - The stand-alone constraints were read by OpenSTA only.

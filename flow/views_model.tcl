@@ -11,8 +11,9 @@ foreach lef $tech(cell_lefs) { read_lef $lef }
 read_lef $tech(macro_lef)
 read_db $::env(VIEWS_ODB)
 
-# The constraints carry no driving cells, since the model would count the
-# clock port's driver into every arc.
+# The data inputs carry the specification's driver from this corner's library,
+# and the clock ports none. The model writer leaves drivers out of its arcs
+# either way, so they change only the slack reported here.
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)

@@ -314,7 +314,12 @@ def model_command(args):
             rows[(port, side)] = float(slack)
         return rows
 
-    flat, model = table(args.flat), table(args.model)
+    try:
+        flat, model = table(args.flat), table(args.model)
+    except (OSError, ValueError) as error:
+        report.check(False, f"no port slack to compare ({error})")
+        return report.close()
+    report.check(bool(flat), f"port slack of the flat block in {args.flat}")
     report.say(f"port slack, flat block against the model {args.lib}, tolerance {args.tolerance:g} ps")
     report.say(f"     {'port':<16} {'side':<5} {'flat':>8} {'model':>8} {'diff':>7}")
     for key in flat:
@@ -323,6 +328,13 @@ def model_command(args):
             continue
         diff = model[key] - flat[key]
         report.check(abs(diff) <= args.tolerance, f"{key[0]:<16} {key[1]:<5} {flat[key]:8.1f} {model[key]:8.1f} {diff:+7.1f}")
+
+    # worst hold of the sampled ports on each side
+    for name, rows in (("flat", flat), ("model", model)):
+        holds = {port: slack for (port, side), slack in rows.items() if side == "min"}
+        if holds:
+            port = min(holds, key=holds.get)
+            report.say(f"     worst hold, {name:<5} {holds[port]:8.1f} ps at {port}")
     return report.close()
 
 
