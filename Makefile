@@ -40,6 +40,7 @@ ci:
 # Each step prints its wall time, so that the slowest can be found
 ci-function:
 	time $(SIGNOFF) run signoff/prx.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+	time $(SIGNOFF) run signoff/prx_1500.toml --only lock,design --out $(BUILD)/signoff/ci-function-1500
 
 # The early sign-off reads the placement while the clock tree and routing go
 # on, and the proofs and the routed layout checks start as soon as the route

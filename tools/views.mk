@@ -21,6 +21,10 @@ VIEWS_MODES := func shift
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODEL_CORNERS := SS FF
 
+# Working constraints of each mode
+VIEWS_SDC_func ?= constraints/prx_func.sdc
+VIEWS_SDC_shift ?= constraints/prx_shift.sdc
+
 # The final layout as it lies. It is no prerequisite, so that the views never
 # start the layout flow.
 VIEWS_ODB ?= $(PNR_DIR)/prx.final.odb
@@ -31,7 +35,8 @@ VIEWS_SOURCES := flow/power_sources.toml
 VIEWS_LAYOUT := $(VIEWS_ODB) $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_ARRIVALS)
 VIEWS_SCRIPTS := flow/views_sdc.tcl flow/views_layout.tcl flow/views_lef.py flow/views_pins.py flow/views_extract.tcl \
   flow/views_model.tcl tools/views.mk
-VIEWS_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_SOURCES) $(PNR_SDC_FILES) $(VIEWS_SCRIPTS) $(TECH_DIR)/tech.tcl
+VIEWS_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_SOURCES) $(PNR_SDC_FILES) $(filter-out $(PNR_SDC_FILES),$(VIEWS_SDC_func) $(VIEWS_SDC_shift)) \
+  $(VIEWS_SCRIPTS) $(TECH_DIR)/tech.tcl
 
 VIEWS_FILES = $(VIEWS_DIR)/prx.gds $(VIEWS_DIR)/prx.lef $(VIEWS_DIR)/prx.v $(VIEWS_DIR)/prx.lvs.v $(VIEWS_DIR)/pins.rst \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/prx_$(corner).spef) \
@@ -42,17 +47,16 @@ VIEWS_FILES = $(VIEWS_DIR)/prx.gds $(VIEWS_DIR)/prx.lef $(VIEWS_DIR)/prx.v $(VIE
 $(BUILD)/stamps/$(VIEWS_NAME).md5: FORCE $(TECH_DIR)/tech.tcl
 	@for file in $(VIEWS_INPUTS); do test -s "$$file" || { echo "views: no $$file (make final builds the layout)"; exit 1; }; done
 	@mkdir -p $(@D)
-	@md5sum $(VIEWS_INPUTS) > $@.new
+	@{ md5sum $(VIEWS_INPUTS); $(foreach mode,$(VIEWS_MODES),echo "$(mode) $(VIEWS_SDC_$(mode))";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_FILES) &: $(BUILD)/stamps/$(VIEWS_NAME).md5
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)/logs
 	@echo "views: from $(VIEWS_DEF), started $$(date -u +%H:%M:%S)"
-	for mode in $(VIEWS_MODES); do \
-	  $(VIEWS_TCLSH) flow/views_sdc.tcl constraints/prx_$$mode.sdc $(VIEWS_ARRIVALS) $(VIEWS_DIR)/prx_$$mode.sdc || exit 1; \
-	done
-	$(VIEWS_TCLSH) flow/views_sdc.tcl constraints/prx_func.sdc $(VIEWS_ARRIVALS) $(VIEWS_WORK)/prx_func.model.sdc -no_driving_cells
+	set -e; $(foreach mode,$(VIEWS_MODES),$(VIEWS_TCLSH) flow/views_sdc.tcl $(VIEWS_SDC_$(mode)) $(VIEWS_ARRIVALS) $(VIEWS_DIR)/prx_$(mode).sdc;)
+	set -e; $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_TCLSH) flow/views_sdc.tcl $(VIEWS_SDC_func) $(VIEWS_ARRIVALS) \
+	  $(VIEWS_WORK)/prx_func.model_$(corner).sdc -model $(TECH_LIBS_$(corner));)
 	set -o pipefail; PNR_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
 	  $(PNR_LAYPNR) -exit flow/views_layout.tcl 2>&1 | tee $(VIEWS_DIR)/logs/layout.log
 	mv $(VIEWS_WORK)/prx.v $(VIEWS_WORK)/prx.lvs.v $(VIEWS_DIR)/
@@ -65,7 +69,7 @@ $(VIEWS_FILES) &: $(BUILD)/stamps/$(VIEWS_NAME).md5
 	  $(PNR_OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit flow/views_extract.tcl 2>&1 | tee $(VIEWS_DIR)/logs/extract.log
 	set -e; $(foreach corner,$(filter-out SS,$(VIEWS_CORNERS)),cp $(VIEWS_DIR)/prx_SS.spef $(VIEWS_DIR)/prx_$(corner).spef;)
 	$(foreach corner,$(VIEWS_MODEL_CORNERS),set -eo pipefail; PNR_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$(corner) \
-	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SDC=$(VIEWS_WORK)/prx_func.model.sdc VIEWS_SPEF=$(VIEWS_DIR)/prx_$(corner).spef \
+	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SDC=$(VIEWS_WORK)/prx_func.model_$(corner).sdc VIEWS_SPEF=$(VIEWS_DIR)/prx_$(corner).spef \
 	  VIEWS_LIB=$(VIEWS_DIR)/prx_$(corner).lib $(PNR_LAYPNR) -exit flow/views_model.tcl 2>&1 | tee $(VIEWS_DIR)/logs/model_$(corner).log;)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/prx.gds
 	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)) > views.sha256
@@ -93,7 +97,7 @@ VIEWS_CHECK_RUNS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNE
 run_mode = $(firstword $(subst /, ,$(1)))
 run_corner = $(lastword $(subst /, ,$(1)))
 VIEWS_SAMPLE_PORTS := src0_valid src3_data[77] src7_data[0] src5_ready ras0_credit ras6_credit ras1_valid ras4_data[64] \
-  ras7_side[3] reg_req reg_wdata[5] reg_ack reg_rdata[17] src2_data[100]
+  ras7_side[3] reg_req reg_wdata[5] reg_ack reg_rdata[17] src2_data[100] scan_in[7]
 
 # Lines of a constraint file that read another file
 VIEWS_SOURCING := ^[[:space:]]*source[[:space:]]|[;[][[:space:]]*source[[:space:]]|/opt/signoff
@@ -130,23 +134,26 @@ views-check-timing: views-check-libs
 	  --runs $(VIEWS_CHECK_RUNS) --tolerance $(VIEWS_TOLERANCE_PS) --report $(VIEWS_CHECK)/slack.rpt
 
 # The model against the flat block, both under the model's constraints with
-# the port delays counted from the clock port rather than a register
+# the port delays counted from the clock port rather than a register. The
+# wrapper's inputs get the same drivers as the flat block's, so the corner's
+# libraries are read beside the model.
 views-check-model: views-check-libs
-	$(call views_need,$(VIEWS_DIR)/prx.v $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_DIR)/prx_$(corner).lib $(VIEWS_DIR)/prx_$(corner).spef) \
-	  $(VIEWS_WORK)/prx_func.model.sdc)
+	$(call views_need,$(VIEWS_DIR)/prx.v $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_DIR)/prx_$(corner).lib \
+	  $(VIEWS_DIR)/prx_$(corner).spef $(VIEWS_WORK)/prx_func.model_$(corner).sdc))
 	@mkdir -p $(VIEWS_CHECK)/model
-	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_WORK)/prx_func.model.sdc > $(VIEWS_CHECK)/model/ports.sdc
+	set -e; $(foreach corner,$(VIEWS_MODEL_CORNERS),sed 's/ -reference_pin \[get_pins {[^}]*}\]//' \
+	  $(VIEWS_WORK)/prx_func.model_$(corner).sdc > $(VIEWS_CHECK)/model/ports_$(corner).sdc;)
 	$(VIEWS_PYTHON) scripts/views_check.py wrapper --netlist $(VIEWS_DIR)/prx.v --out $(VIEWS_CHECK)/model/top.v
 	$(foreach corner,$(VIEWS_MODEL_CORNERS),set -eo pipefail; VIEWS_LIBS="$(VIEWS_LIBS_$(corner))" VIEWS_NETLIST=$(VIEWS_DIR)/prx.v \
-	  VIEWS_TOP=prx VIEWS_SPEF=$(VIEWS_DIR)/prx_$(corner).spef VIEWS_SDC=$(VIEWS_CHECK)/model/ports.sdc \
+	  VIEWS_TOP=prx VIEWS_SPEF=$(VIEWS_DIR)/prx_$(corner).spef VIEWS_SDC=$(VIEWS_CHECK)/model/ports_$(corner).sdc \
 	  VIEWS_PORTS="$(VIEWS_SAMPLE_PORTS)" VIEWS_RESULT=$(VIEWS_CHECK)/model/flat_$(corner).tsv \
 	  $(VIEWS_STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_check_model.tcl 2>&1 \
 	  | grep -v '^Warning 1212' | tee $(VIEWS_CHECK)/model/flat_$(corner).log; \
-	  VIEWS_LIBS=$(VIEWS_DIR)/prx_$(corner).lib VIEWS_NETLIST=$(VIEWS_CHECK)/model/top.v VIEWS_TOP=prx_model_top VIEWS_SPEF= \
-	  VIEWS_SDC=$(VIEWS_CHECK)/model/ports.sdc VIEWS_PORTS="$(VIEWS_SAMPLE_PORTS)" \
+	  VIEWS_LIBS="$(VIEWS_LIBS_$(corner)) $(VIEWS_DIR)/prx_$(corner).lib" VIEWS_NETLIST=$(VIEWS_CHECK)/model/top.v \
+	  VIEWS_TOP=prx_model_top VIEWS_SPEF= VIEWS_SDC=$(VIEWS_CHECK)/model/ports_$(corner).sdc VIEWS_PORTS="$(VIEWS_SAMPLE_PORTS)" \
 	  VIEWS_RESULT=$(VIEWS_CHECK)/model/model_$(corner).tsv \
 	  $(VIEWS_STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_check_model.tcl 2>&1 \
-	  | tee $(VIEWS_CHECK)/model/model_$(corner).log;)
+	  | grep -v '^Warning 1212' | tee $(VIEWS_CHECK)/model/model_$(corner).log;)
 	status=0; for corner in $(VIEWS_MODEL_CORNERS); do \
 	  $(VIEWS_PYTHON) scripts/views_check.py model --flat $(VIEWS_CHECK)/model/flat_$$corner.tsv \
 	    --model $(VIEWS_CHECK)/model/model_$$corner.tsv --lib $(VIEWS_DIR)/prx_$$corner.lib --tolerance $(VIEWS_TOLERANCE_PS) \
