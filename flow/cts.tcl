@@ -68,6 +68,12 @@ foreach pattern $cts_early_registers {
     $clock_pin disconnect
     $clock_pin connect [[$driver findITerm A] getNet]
     puts "cts: [$inst getName] moved from [$leaf getName] to [[[$driver findITerm A] getNet] getName]"
+    if {$cts_early_buffer ne ""} {
+      set name early_clock_[llength [get_cells -quiet early_clock_*]]
+      set buffer [insert_buffer -buffer_cell $cts_early_buffer -load_pins [get_pins -of_objects $cell -filter "name == CLK"] \
+        -buffer_name $name -net_name ${name}_net]
+      set_dont_touch $buffer
+    }
   }
 }
 

@@ -255,6 +255,8 @@ def write_settings(out, settings):
             for key, value in values.items():
                 if isinstance(value, list):
                     value = "{" + " ".join(str(v) for v in value) + "}"
+                elif value == "":
+                    value = "{}"
                 elif isinstance(value, dict):
                     continue
                 f.write(f"set {section}_{key} {value}\n")
