@@ -10,6 +10,9 @@ include tools/route.mk
   picture-1500 checks-1500 signoff-1500-run signoff-1500-release
 
 GRADE_DIR ?= $(BUILD)/1500
+# --record for the grade alone, so that make signoff can record it while the
+# three sign-offs run side by side
+SIGNOFF_RECORD_1500 ?= $(SIGNOFF_RECORD)
 GRADE_VARS = SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=constraints/prx_1500_func.sdc SYNTH_CLOCK_LATENCY=1 \
   PNR_DIR=$(GRADE_DIR)/pnr PNR_NETLIST=$(GRADE_DIR)/synth/prx.synth.v PNR_SDC=constraints/prx_1500_flow.sdc \
   PNR_RC_TCL=$(abspath $(GRADE_DIR)/pnr)/layer_rc.tcl PNR_SETTINGS=flow/pnr_1500.toml PNR_MARGIN_SECTION='Stage margins of the 1.5 GHz grade'
@@ -32,7 +35,7 @@ checks-1500:
 signoff-1500-run:
 	@mkdir -p $(GRADE_DIR)/logs
 	rm -f $(GRADE_DIR)/logs/signoff.status
-	set -o pipefail; $(SIGNOFF) run signoff/prx_1500.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 \
+	set -o pipefail; $(SIGNOFF) run signoff/prx_1500.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD_1500) 2>&1 \
 	  | tee $(GRADE_DIR)/logs/signoff.log; echo $$? > $(GRADE_DIR)/logs/signoff.status
 
 signoff-1500-release:
