@@ -29,7 +29,8 @@ checks-1500:
 	$(MAKE) checks $(GRADE_VARS) CHECKS_DIR=$(BUILD)/checks-1500 CHECKS_LIST="$(CHECKS_LIST) output-drivers spares" \
 	  CHECKS_SIGNOFF_DIR=$(BUILD)/signoff/prx_1500 CHECKS_SIGNOFF_CONFIG=signoff/prx_1500.toml \
 	  OUTPUTS_DEF=$(GRADE_DIR)/pnr/prx.final.def OUTPUTS_SPEF=$(GRADE_DIR)/views/prx_SS.spef \
-	  OUTPUTS_SDC=constraints/prx_1500_func.sdc CHECKS_STRICT=$(CHECKS_STRICT)
+	  OUTPUTS_SDC=constraints/prx_1500_func.sdc OUTPUTS_BAD_DEF=$(BUILD)/pnr/prx.final.def \
+	  OUTPUTS_BAD_SPEF=$(BUILD)/views/prx_SS.spef CHECKS_STRICT=$(CHECKS_STRICT)
 
 # The whole sign-off of the grade, and its release bars
 signoff-1500-run:
