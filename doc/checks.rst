@@ -44,6 +44,11 @@ on a bad input that is kept in ``tests/cases``.
      - Each output's driver cell, its distance to the pin and the transition
        at the pin at SS, and the driver's drive against the port buffer's
      - 120 ps, and no driver weaker than ``BUFx4_ASAP7_75t_L``
+   * - ``spares``
+     - The spare cells of the routed layout by kind and region, each free
+       spare's inputs on its tie nets and each spare flop clocked (1.5 GHz
+       grade)
+     - At least one spare, no fault
    * - ``check-floorplan``
      - Outline, notch, pin sides and order, macro placement and scan chains
        of the placed design
@@ -381,6 +386,19 @@ The bad case is the release 1.0 layout, whose 1,224 kept INVx1 drivers
 transition is taken at the pin, where the parent meets it. Sign-off's slew
 check reads it at the driver's pin, so its figure for ``ras7_data[67]`` on
 release 1.0 was 306 ps where this check reads 326 ps.
+
+Spare cells
+-----------
+
+``scripts/spares_report.py`` reads a DEF and the cell LEF files and lists
+the cells named ``spare_*`` by kind and floorplan region. A spare whose
+output is open is free, and each of its inputs must be on the tie net of
+its group (``spare_low_*`` or ``spare_high_*``). A spare flop's clock pin
+must be on a clock net. The check fails on a DEF with no spares, on a free
+spare with an input off its tie net and on a flop with an open or tied
+clock. ``make checks-1500`` runs it on the grade's routed layout, and the
+bad case, ``tests/cases/spares_untied.def``, has one group whose
+``spare_nor2_0/B`` is left open (``make spares-bad``).
 
 Results
 -------

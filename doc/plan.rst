@@ -572,15 +572,15 @@ LVT is the base flavour: clock buffers, port buffers and hold cells are
 LVT. Synthesis maps at SS with both flavours and takes SLVT where a path
 needs it, flip-flops and clock gates included, and repair at each layout
 stage swaps cells on failing paths to SLVT, so that SLVT goes where gate
-delay binds. On the grade's layout most SLVT cells are inverters and
-buffers of the repair (3,555), then simple gates, 437 scan flops and 293
-clock gates. On the grade's layout of run
-031 SLVT makes 7.3% of the logic instances (7,362 of 101,473), against
-6.3% on release 1.1 and a cap of 35%. Its SLVT cells leak 100.0 uW of the
-block's 237.5 uW of cell leakage at TT, and would leak 9.9 uW as LVT, so
-SLVT costs 90.2 uW at TT (513 uW of 1.95 mW at SS), from
-``scripts/vt_leakage.py``. The cap leaves room for more, but the grade's
-remaining paths are wire-bound and gain nothing from it.
+delay binds. On the grade's layout of run 033 SLVT makes 9.5% of the logic
+instances (9,926 of 104,069), against 6.3% on release 1.1 and a cap of
+35%. Most of them are inverters and buffers (4,380), then simple gates,
+636 scan flops and 228 clock gates. The SLVT cells leak 131.0 uW of the
+block's 270.4 uW of cell leakage at TT, and would leak 12.9 uW as LVT, so
+SLVT costs 118 uW at TT and 674 uW of 2.16 mW at SS (from
+``scripts/vt_leakage.py``). The cap leaves room, but the grade's remaining
+critical paths are wire-bound (the reset and port paths) and gain little
+from it.
 
 Hold and outputs
 ~~~~~~~~~~~~~~~~
@@ -593,6 +593,71 @@ repairs slew and capacitance. Each kept output inverter is sized from INVx1
 to INVx6 before placement, and the layout constraints limit the transition
 at every output to 100 ps, so that repair buffers the long nets to the
 pins. The specification asks 120 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare cells, so that a logic fix found after the base
+layers are frozen can be made in metal and vias alone. The 1.35 GHz grade
+has none, and its layout is unchanged. Placement creates them right after
+its timing-driven global placement and before repair, 1% of the instances
+at that point, in groups that each hold the mix below with their own low and
+high tie cells.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Master
+     - Cells
+     - Use in a fix
+     - Inputs tied
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - Polarity, the most common change
+     - Low
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - Added gating and enables
+     - High, so that either input freed alone gives an inverter
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - Added gating and clears
+     - Low
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - With an inverter, a two-way multiplexer
+     - ``A1`` and ``A2`` high, ``B1`` and ``B2`` low
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - An or-and term
+     - ``A1`` high, the rest low
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - Compares, parity, inversion under control
+     - Low, so that either input freed alone gives a buffer
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - Hold fixes and repeaters
+     - Low
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - An added state bit or pipeline stage
+     - ``D`` low, ``CLK`` on a ``gclk`` leaf
+
+The x1 sizes are the smallest that synthesis may use, so that a patch
+synthesized with the project's settings maps onto the spares one for one.
+Each input is tied at the level that leaves the most inputs able to switch
+the output alone, found from the master's Liberty function. The groups
+stand on a square lattice over the logic area of the L, in all twelve
+floorplan regions, clear of the macros, their halo, the pin channels and
+the notch. The gates and tie cells carry dont_touch, so that repair keeps
+them. The flops carry none, because the tree builder stops on a
+dont_touch flop. They are clocked by ``gclk`` before the tree is built, so
+that the tree takes them as sinks, ``check_setup`` stays clean and a fix
+needs no clock wiring. A flop with a tied clock would be an unclocked
+register. On run 033 placement created 825 spares in 75 groups at a pitch
+of 17.9 um, 0.99% of 83,002 instances. The spare flops are on no scan
+chain, and there is none on ``rclk``.
 
 Stage margins of the 1.5 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
