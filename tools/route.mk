@@ -168,23 +168,23 @@ signoff-layouts:
 signoff-run-1.0:
 	@mkdir -p $(PNR_DIR)/logs $(SIGNOFF_STATUS)
 	set -o pipefail; if $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
-	  then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.0
+	  then echo pass > $(SIGNOFF_STATUS)/release-1.0; else echo fail > $(SIGNOFF_STATUS)/release-1.0; fi
 
 signoff-run-1.1:
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) signoff-eco1
-	if grep -qx 0 $(ECO1_DIR)/logs/signoff.status; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.1
+	if grep -qx 0 $(ECO1_DIR)/logs/signoff.status; then echo pass > $(SIGNOFF_STATUS)/release-1.1; else echo fail > $(SIGNOFF_STATUS)/release-1.1; fi
 
 signoff-run-1.2:
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) signoff-1500-run
-	if grep -qx 0 $(GRADE_DIR)/logs/signoff.status; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.2
+	if grep -qx 0 $(GRADE_DIR)/logs/signoff.status; then echo pass > $(SIGNOFF_STATUS)/release-1.2; else echo fail > $(SIGNOFF_STATUS)/release-1.2; fi
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_STATUS)
-	if $(MAKE) checks CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.0
-	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.1
-	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.2
+	if $(MAKE) checks CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.0; else echo fail > $(SIGNOFF_STATUS)/checks-1.0; fi
+	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.1; else echo fail > $(SIGNOFF_STATUS)/checks-1.1; fi
+	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.2; else echo fail > $(SIGNOFF_STATUS)/checks-1.2; fi
 
 # Release 1.2: the 1.5 GHz grade alone
 signoff-1.2:
@@ -192,7 +192,7 @@ signoff-1.2:
 	$(MAKE) synth-1500
 	$(MAKE) final-1500 picture-1500 views-1500 check-floorplan-1500
 	$(MAKE) signoff-run-1.2
-	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.2
+	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.2; else echo fail > $(SIGNOFF_STATUS)/checks-1.2; fi
 
 # Release 1.0: the layout of the flow
 signoff-1.0:
@@ -200,16 +200,16 @@ signoff-1.0:
 	$(MAKE) synth
 	$(MAKE) final picture-final views check-floorplan
 	set -o pipefail; if $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(PNR_DIR)/logs/signoff.log; \
-	  then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.0
-	if $(MAKE) checks CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.0
+	  then echo pass > $(SIGNOFF_STATUS)/release-1.0; else echo fail > $(SIGNOFF_STATUS)/release-1.0; fi
+	if $(MAKE) checks CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.0; else echo fail > $(SIGNOFF_STATUS)/checks-1.0; fi
 
 # Release 1.1: the ECO on release 1.0's layout
 signoff-1.1:
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) eco1 picture-eco1 views-eco1
 	$(MAKE) signoff-eco1
-	if grep -qx 0 $(ECO1_DIR)/logs/signoff.status; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/release-1.1
-	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass; else echo fail; fi > $(SIGNOFF_STATUS)/checks-1.1
+	if grep -qx 0 $(ECO1_DIR)/logs/signoff.status; then echo pass > $(SIGNOFF_STATUS)/release-1.1; else echo fail > $(SIGNOFF_STATUS)/release-1.1; fi
+	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.1; else echo fail > $(SIGNOFF_STATUS)/checks-1.1; fi
 
 # The release bars on the layout that make signoff built
 signoff-release:
