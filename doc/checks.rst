@@ -405,7 +405,14 @@ Results
 
 The latest results are those of release 1.1 (run 026), from ``make
 checks-eco1 CHECKS_STRICT=1`` after its whole sign-off, and of release 1.0
-(run 023), from ``make checks CHECKS_STRICT=1``.
+(run 023), from ``make checks CHECKS_STRICT=1``. Release 1.2's come from
+``make checks-1500 CHECKS_STRICT=1`` in ``make signoff`` (run 034): every
+check passes but the RC fit (51.62%). The stage margin check's tail loses
+104.1, 55.7 and 14.6 ps against the grade's margins of 110, 70 and 25 ps,
+the output drivers' worst is 104.3 ps at ``ras0_valid``, the SLVT share
+9.5% of logic instances, the IR drop 2.27% and 2.29%, all 16 chains shift,
+and the 825 spares are free and tied. The same call gave releases 1.0 and
+1.1 the results below again.
 
 .. list-table::
    :header-rows: 1

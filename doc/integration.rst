@@ -20,7 +20,9 @@ IR and power figures come from the whole sign-off run of that layout
 views (see Reading the views back). The clock tree is release 1.0's, which
 the ECO left as it was, so the clock tables come from that layout's final
 stage. If you take over another layout, rebuild the views and the tables
-below that come from them.
+below that come from them. The section Release 1.2 gives the 1.5 GHz
+grade's own figures, from its layout (DEF MD5 ``8cd7789dc295``) and its
+sign-off in run 034.
 
 Release 1.1
 -----------
@@ -65,6 +67,122 @@ found room 49 um from the pin, and ``scan_out[0]``, ``[1]``, ``[3]``,
 ``[4]`` and ``[15]``). With stronger drivers the outputs switch sooner, by
 up to about 14 ps at FF, so time the hold of the parent's capturing
 registers with the release 1.1 models. The inputs are unchanged.
+
+Release 1.2, the 1.5 GHz grade
+------------------------------
+
+Release 1.2 is a second speed grade of the block: the same RTL, outline,
+pins and pin order as release 1.1, closed with gclk at 667 ps (1.5 GHz) at
+SS. It is a drop-in for release 1.1. Sign-off's frozen check holds its
+ports, pins, pin order and outline to release 1.1's DEF (run 034). The
+parent changes only the frequency of gclk and takes the grade's views.
+Nothing at the pins moves, and the power grid, its M9 straps and the feed
+lattice are release 1.1's.
+
+.. list-table:: The boundary, release 1.1 and 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (run 026)
+     - Release 1.2 (runs 033 and 034)
+   * - gclk period at SS
+     - 741 ps
+     - 667 ps
+   * - Port budgets, rclk, shift mode
+     - as in Timing budgets and the models
+     - the same
+   * - Output drivers
+     - INVx6 on 1,223, BUFx4 on 114, INVx4 on 8
+     - INVx8 on 1,224, BUFx4 on 121
+   * - Worst transition at an output pin
+     - 100.8 ps (``ras1_data[116]``)
+     - 104.3 ps (``ras0_valid``)
+   * - Hold inside the block at FF, both modes
+     - +10.5 ps
+     - +10.5 ps
+   * - Setup inside the block at SS
+     - +34.8 ps
+     - +33.5 ps
+   * - gclk insertion delay at the registers, SS mean
+     - 251.3 ps
+     - 261.3 ps
+   * - rclk insertion delay at the registers, SS mean
+     - 96.1 ps
+     - 242.8 ps
+   * - Spare cells
+     - none
+     - 825 in 75 groups (Metal-only ECO with the spare cells)
+
+rclk's tree now starts with six buffers, so that rclk reaches its 77
+registers near gclk's arrival (shift mode clocks both in phase). The
+register port's budgets count from the registers' mean arrival, so the
+parent's timing of that port is unchanged, but the insertion delay that it
+sees from its own rclk pin grows. The reset synchronizer's last stage is
+clocked one tree level early through a BUFx2, inside sign-off's window for
+port registers.
+
+For IR analysis each macro takes 1.67 mW at 1.5 GHz (1.5 mW at 1.35 GHz,
+scaled with the clock). On the testbench workload at 667 ps the block takes 153.4 mW at TT, 115.8 mW of it in the macros, against 141.8 mW for release 1.1, and the static IR drop is 2.27% on VDD and 2.29% on VSS (run 034). Both rest on the macros' typical view and are estimates.
+
+Build the grade with ``make final-1500`` and its views with ``make
+views-1500``, into ``build/1500``. The views are the same files as in
+Views, written from the grade's constraints.
+
+Metal-only ECO with the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 holds 825 spare cells, 1% of its placed instances, in 75
+groups on a 17.9 um lattice over its logic area (see *Sagamore-PRX
+specification*, Spare cells). You can build a logic fix from them by
+changing metal and vias alone. Every cell keeps its master, place and
+orientation, so the base layers do not change.
+
+.. list-table:: Names in the layout
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Spare cell
+     - ``spare_<kind>_<n>``, for example ``spare_nand2_17``
+   * - Tie cells of group g
+     - ``spare_tie_low_<g>`` and ``spare_tie_high_<g>``
+   * - Tie nets of group g
+     - ``spare_low_<g>`` and ``spare_high_<g>``
+
+A spare is free while its output is open. ``scripts/spares_report.py``
+lists the spares of a DEF by kind and floorplan region, with the free and
+used ones, and fails when an input of a free spare is off its tie net.
+
+To make a fix:
+
+1. Write the fix in cells of the spare mix. A patch synthesized with the
+   project's don't-use list maps onto them.
+2. For each cell of the fix, take the nearest free spare of its kind to the
+   pins that it must meet.
+3. Open the final database in the router and start an incremental global
+   route.
+4. Clear dont_touch on each spare that you use, since the pins of a
+   dont_touch cell cannot be disconnected.
+5. Take off the tie net only the inputs that the fix uses. The others stay
+   tied at levels that leave a smaller gate, so that a NAND2 with one input
+   freed is an inverter.
+6. Connect the freed inputs and the output to the nets of the fix, and move
+   the loads that the fix takes over. A spare flop is clocked already, so
+   you connect only ``D`` and ``QN``.
+7. Remove the wires of every net that you changed, end the incremental
+   global route and route in detail.
+
+Do not run detailed placement, repair or filler placement on the patched
+database, since each moves, resizes or adds cells. Then compare the DEF's
+components with the release's: every instance must keep its master, place
+and orientation. Run ``scripts/spares_report.py`` on the new DEF and sign
+off the patched layout with a configuration whose [frozen] table keeps the
+base layers.
+
+A spare gate has x1 drive, so keep the nets that it drives short, or split
+them with a spare buffer. A spare flop takes the clock latency of its
+``gclk`` leaf, so check hold on its inputs. The spare flops are on no scan
+chain, and there is no spare flop on ``rclk``.
 
 Views
 -----

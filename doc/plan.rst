@@ -594,6 +594,17 @@ to INVx6 before placement, and the layout constraints limit the transition
 at every output to 100 ps, so that repair buffers the long nets to the
 pins. The specification asks 120 ps.
 
+Power and IR
+~~~~~~~~~~~~
+
+The grade keeps the 1.35 GHz grid, straps and feed points. For IR analysis
+each macro takes 1.67 mW, the 1.5 mW of the 1.35 GHz grade scaled with the
+clock. On the testbench workload at 667 ps sign-off gives 153.4 mW at TT,
+115.8 mW of it in the macros (141.8 mW for release 1.1), and a static IR
+drop of 2.27% on VDD and 2.29% on VSS against 3% (run 034). Both rest on
+the macros' typical view and are estimates. A parent that shares the IR
+budget between the levels has 0.7% of the supply left for its own drop.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -39,6 +39,13 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 025    2026-12-21  eco        34.8      0.0       10.5                 0         21,999
 026    2026-12-21  signoff    34.8      0.0       10.5                 0         21,999
 027    2026-12-21  release    34.8      0.0       10.5                 0         21,999
+028    2026-12-21  final      -6.3      -8.1      2.2        0         0         22,107.6
+029    2026-12-21  final      -17.9     -18.0     2.2        0         0         22,078.2
+030    2026-12-21  final      27.6      0.0       8.4        0         0         21,971.8
+031    2026-12-21  signoff    29.7      0.0       9.6                  0         22,007.5
+032    2026-12-21  signoff    27.4      0.0       10.8                 0         22,230.6
+033    2026-12-21  final      32.6      0.0       4.0        0         0         22,252.0
+034    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -115,6 +122,26 @@ The records are:
 - Run 027, "Release 1.1: the release bars": ``signoff run --release`` on
   run 026's layout, SIGNOFF PASS with 30 checks and every recorded figure
   within its bound. Its row repeats run 026's figures.
+- Run 028, "First synthesis and layout of the 1.5 GHz grade": the
+  synthesis estimate's clock tree at the port paths, and the three classes
+  of path that missed at 667 ps once the tree stood.
+- Run 029, "Useful skew at the reset synchronizer, rclk's tree and the
+  gates' lead": the reset paths and hold across the register port closed,
+  the ingress gates not.
+- Run 030, "Ingress gates held beside their pins": the grade's first layout
+  that meets setup at every stage after the tree.
+- Run 031, "Spare cells, sign-off's slack and the grade's stage margins":
+  its row is sign-off's slack check, and the margins derived from it.
+- Run 032, "Grade margins of 110, 70 and 25 ps, and the early register's
+  window": its row is the probe sign-off's slack on the layout.
+- Run 033, "The release 1.2 layout": the layout that release 1.2 signs
+  off. Its row is the flow's final stage, and its hold is that of the
+  layout constraints, which give the SRAM clock pins 10 ps more
+  uncertainty than sign-off.
+- Run 034, "make signoff as one call: releases 1.0, 1.1 and 1.2": the
+  three layouts from a clean clone at their DEF MD5s, SIGNOFF PASS for
+  each configuration, release 1.2's recorded sign-off and the project's
+  checks of each. Its row is release 1.2's sign-off.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

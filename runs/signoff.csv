@@ -16,6 +16,23 @@ prx,setup_slack_ns,0.034762
 prx,synth_cells,70923
 prx,timed_endpoints,87481
 prx,wire_length_um,941480
+prx_1500,bench_cycles,2180
+prx_1500,bench_first_beat_latency_cycles,14
+prx_1500,bench_primitives_per_cycle,2.36
+prx_1500,bench_window_gap_cycles,12
+prx_1500,cell_area_um2,15394.9
+prx_1500,core_area_um2,42328.9
+prx_1500,die_area_um2,44125.2
+prx_1500,excepted_endpoints,9446
+prx_1500,exceptions,12
+prx_1500,hold_slack_ns,0.010524
+prx_1500,max_delays_ns,26.074
+prx_1500,period_ns,0.667
+prx_1500,power_mw,153.408
+prx_1500,setup_slack_ns,0.033489
+prx_1500,synth_cells,70558
+prx_1500,timed_endpoints,87479
+prx_1500,wire_length_um,944329
 prx_eco1,bench_cycles,2057
 prx_eco1,bench_first_beat_latency_cycles,14
 prx_eco1,bench_primitives_per_cycle,2.4

@@ -7,20 +7,30 @@ an interleave-map ownership test, an 8x8 multicast crossbar with a
 round-robin allocator per raster, and eight reorder buffers with 128-slot
 windows on 24 register-file macros. It is one flat level, `prx`, on ASAP7,
 at 741 ps (1.35 GHz) at the slow corner, in an L-shaped outline whose
-north-east quadrant is left to the front end's primitive distributor.
+north-east quadrant is left to the front end's primitive distributor. A
+second speed grade, release 1.2, closes the same RTL at 667 ps (1.5 GHz) in
+the same outline and pins.
 
 ![prx floorplan: L outline, notch, the 24 macros in the raster slices, and the pins by side](runs/prx_overview.png)
 
 The picture is drawn by `flow/overview.py` from the final DEF: source pins
 on the west edge, raster pins on the south edge, the register port, clocks
 and resets on the notch's east-facing edge, and the test pins on the north
-edge of the west arm. The routed layouts are in `runs/prx_eco1_routed.png`
-(release 1.1) and `runs/prx_routed.png` (release 1.0), drawn by
-`flow/picture.tcl`.
+edge of the west arm. The routed layouts are in `runs/prx_1500_routed.png`
+(release 1.2), `runs/prx_eco1_routed.png` (release 1.1) and
+`runs/prx_routed.png` (release 1.0), drawn by `flow/picture.tcl`.
 
 ## Status
 
-Release 1.1 is the current release. It is the release 1.0 layout changed by
+Release 1.2 adds a 1.5 GHz grade of the same design (gclk at 667 ps),
+drop-in for release 1.1. `make signoff` from a clean checkout builds and
+signs off all three configurations: one call on a clean clone gave SIGNOFF
+PASS for release 1.0 (`signoff/prx.toml`), release 1.1
+(`signoff/prx_eco1.toml`) and release 1.2 (`signoff/prx_1500.toml`), with
+releases 1.0 and 1.1 at their DEF MD5s (run 034). No release is signed off
+against the requirements, because the RC fit target is missed on all three.
+
+Release 1.1 is the current release of the 1.35 GHz grade. It is the release 1.0 layout changed by
 an ECO (`make eco1`, run 025) that gives every output a driver as strong as
 the port buffer and at least 10 ps of hold at FF in both modes, the SRAM
 inputs included. The RTL, constraints and flow of release 1.0 are
@@ -45,6 +55,66 @@ what the ECO mends.
 
 Sign-off is the installed command `signoff`, which the project needs and
 does not contain. Only its SIGNOFF PASS counts as signed off by sign-off.
+
+## Release 1.2, the 1.5 GHz grade
+
+Release 1.2 is the same RTL closed at 667 ps (1.5 GHz) at SS, in the
+outline, pins and pin order of release 1.1, so that the parent can take
+either layout without a change to its floorplan (`doc/integration.rst`,
+Release 1.2). `make final-1500` builds it into `build/1500` with the
+grade's constraints (`constraints/prx_1500_func.sdc`,
+`constraints/prx_1500_flow.sdc`) and settings (`flow/pnr_1500.toml`), and
+`signoff/prx_1500.toml` signs it off under the grade's locked limits, with
+a [frozen] table against release 1.1's DEF and a hold goal of 10 ps.
+
+<img src="runs/prx_1500_routed.png" width="320" alt="release 1.2 routed"> <img src="runs/prx_eco1_routed.png" width="320" alt="release 1.1 routed">
+
+Release 1.2 (left) and release 1.1 (right), routed.
+
+| Item | Value |
+|---|---|
+| Version | 1.2 |
+| Commit | 9c74cf4, the commit that run 034 built and signed off (the layout's flow, RTL and constraints are those of 9671ff8) |
+| Layout | DEF MD5 `8cd7789dc295`, 193,827 instances with fill, 825 spare cells |
+| Sign-off | run 034, 2026-12-21: SIGNOFF PASS prx_1500, 28 checks, the frozen check and the hold goal included |
+| Release bars | run 035, `signoff run signoff/prx_1500.toml --release` on run 034's layout (its record gives the verdict) |
+| Open | the RC fit target, 51.6% against 95% (own row in `tb/pending`) |
+| Hand-off views | `make views-1500`; read back against run 034: layout and slack pass (within 3.5 ps of sign-off), the model check misses at SS (`doc/integration.rst`) |
+
+The figures come from run 034, `make signoff` as one call from a clean
+clone, unless the row names another run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, func, SS | 667 ps, slack 0 or more | +33.5 ps | 034 |
+| Hold, every mode and corner | 10 ps at FF in both modes, SRAM inputs included (goal) | +10.5 ps (FF, func and shift) | 034 |
+| Setup, shift, SS | 10 ns | +4,521.9 ps | 034 |
+| Frozen against release 1.1 | ports, pins, pin order and outline unchanged | unchanged | 034 |
+| Output drivers | as strong as the port buffer, 120 ps or less at the pin, SS | 0 weaker (1,224 INVx8, 121 BUFx4); worst 104.3 ps (`ras0_valid`) | own check, 034 |
+| Worst slew | 320 ps | 278.4 ps at `hold14634/A` (a BUFx2 hold cell behind an INVx1) | 034 |
+| Throughput | 2.2 primitives per cycle or more | 2.36 | testbench `workload`, 034 |
+| Placed instances | about 85,000 | 85,868, of which 825 spares | 033 |
+| Utilization of the L-shaped core | within 54% to 66% after placement | 65.7% | floorplan check, 033 |
+| SLVT share | 35% of instances or less | 5.1% of instances (9.5% of logic instances) | own check, 034 |
+| Static IR drop, 1.67 mW per macro | 3% per rail or less | VDD 2.27%, VSS 2.29% | 034 |
+| DRC and LVS | clean | pass; router and DRC violations 0 | 034 |
+| Scan | 16 chains within 10%, shifting | 16 chains of 1,255 or 1,256 flops shift | own check, 034 |
+| Port registers against the mean clock arrival | within 33 ps (5% of the period) | 8.4 ps | 034 |
+| Technology set-up generated by script (flow item 1) | nothing edited by hand | `flow/tech/make_tech.py` | 034 |
+| Global-route C within 10% of extracted, nets over 20 um (flow item 2) | 95% | 51.6% (**not met**) | own check, 034 |
+| Stage margins (flow item 3), 110, 70 and 25 ps | no endpoint that meets its stage margin fails | 0 fail of 21,176, 21,234 and 21,390 that met 110, 70 and 25 ps; tail loss 104.1, 55.7 and 14.6 ps at the 99.9th percentile | own check, 034 |
+| Equivalence with the RTL | proved | proved | 034 |
+| Power on the workload at 667 ps, TT | (none) | 153.4 mW, of which 115.8 mW in the macros, an estimate (release 1.1: 141.8 mW) | 034 |
+
+The grade closes at its cause: the sources' ingress clock gates are held
+beside their pins during placement (run 030), the reset synchronizer's last
+stage is clocked early (runs 029 and 033), rclk's tree is delayed to gclk's
+arrival for hold in shift (run 029), and repair puts SLVT where gate delay
+binds (`doc/plan.rst`, 1.5 GHz grade). Synthesis counts the clock tree
+only behind the clock gates (run 028). The grade's stage margins come from
+its own runs (run 031). CI runs only sign-off's lock and design checks of
+the grade; its flow is left out of CI, which already takes about 33 of its
+30 minutes' aim with the release 1.0 flow.
 
 ## Release 1.1
 
@@ -135,7 +205,7 @@ let make create the folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: sign-off's function checks (lock, design, bench, mutants, coverage) beside the flow through routing and GDS, the floorplan check, sign-off's early check on the placed design, the equivalence proofs, and sign-off's macros, grid, routing and slack checks on the release 1.0 layout. It does not run the release 1.1 ECO, which took it from 29 to 38 minutes (`runs/ci-time.rst`); `make signoff` runs it |
+| `make ci` | The test command: sign-off's function checks (lock, design, bench, mutants, coverage), and the lock and design checks of release 1.2, beside the flow through routing and GDS, the floorplan check, sign-off's early check on the placed design, the equivalence proofs, and sign-off's macros, grid, routing and slack checks on the release 1.0 layout. It does not run the release 1.1 ECO, which took it from 29 to 38 minutes (`runs/ci-time.rst`), nor the flow of release 1.2, which would add about 15 minutes of layout and 20 of layout checks; `make signoff` runs both |
 | `make synth` | Netlist and cell count in `build/synth/` |
 | `make place` | Floorplan and placement in `build/pnr/`, with a database after each stage |
 | `make final` | Clock tree, routing, the flow's own repair on the routes, final DEF, database and GDS of release 1.0 |
@@ -144,7 +214,11 @@ let make create the folder.
 | `make views-eco1` | The hand-off views of release 1.1 in `build/eco1/views/`; `make views-check-eco1` reads them back |
 | `make checks` | The project's own checks on the release 1.0 layout |
 | `make checks-eco1` | The project's own checks and the output driver check on the release 1.1 layout |
-| `make signoff` | Both releases from a clean checkout: GDS and views, the whole sign-off and the project's own checks of each, then a summary of the four results; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. `make signoff-1.0` and `make signoff-1.1` run one half |
+| `make final-1500` | Release 1.2, the 1.5 GHz grade, from synthesis to GDS in `build/1500/`; `synth-1500`, `place-1500` and the other stage targets stop earlier |
+| `make views-1500` | The hand-off views of release 1.2 in `build/1500/views/`; `make views-check-1500` reads them back |
+| `make checks-1500` | The project's own checks, the output driver check and the spares check on the release 1.2 layout |
+| `make signoff` | All three configurations from a clean checkout: the three layouts, their pictures and views one after another, the three whole sign-offs side by side, the project's own checks of each, then a summary of the six results (189 minutes in run 034); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time, and `SIGNOFF_RECORD_1500=--record` records release 1.2 alone. `make signoff-1.0`, `signoff-1.1` and `signoff-1.2` run one configuration |
+| `make signoff-1500-release` | The release bars of release 1.2 |
 | `make signoff-release` | The release bars of release 1.0 |
 | `make signoff-eco1-release` | The release bars of release 1.1 |
 | `make bench` | The testbench runs in Verilator |
@@ -156,8 +230,8 @@ described in `doc/flow.rst`.
 ## Open items
 
 - RC fit (own check, `tb/pending`): 53.3% of the nets over 20 um on
-  the release 1.1 layout (51.4% on release 1.0) are within 10% of
-  extraction against 95%. Runs 017 and 018 show what limits it: the
+  the release 1.1 layout (51.4% on release 1.0, 51.6% on release 1.2) are
+  within 10% of extraction against 95%. Runs 017 and 018 show what limits it: the
   router's estimate reads about 8% over sign-off's extraction at the
   median, and per-layer values cannot follow the coupling in the macro pin
   channels, on clock nets and between raster slices. Sign-off does not
@@ -165,7 +239,32 @@ described in `doc/flow.rst`.
   target still missed, and neither release is signed off against the
   requirements.
 
+- Timing models (own check, `tb/pending`): read back against flat timing
+  with the specification's driver and loads, release 1.2's SS model reads
+  hold at `src0_valid` 7.9 ps more pessimistic than flat (run 034), and
+  release 1.1's FF model reads hold at `ras0_credit` 5.4 ps more
+  optimistic, over the 5 ps tolerance. The model lumps the wire between a
+  south-edge pin and its port buffer into one capacitance. The integration
+  notes list the inputs to time flat.
+
 Weaknesses found and left as they are:
+
+- Release 1.2 holds 10.5 ps at FF against its 10 ps goal (run 034). The
+  routed ECO aims at 11.5 ps by the router's extraction, and sign-off's
+  extraction reads about 1 ps less.
+- The reset synchronizer's early clock is one tree level up behind a
+  BUFx2. Its lead varies with the tree: 35.2 ps without the buffer on run
+  032, over sign-off's 33 ps window, and 6.5 ps with it on run 033. The
+  flow's clock report flags a register outside 30 ps but does not stop.
+- The three sign-offs of `make signoff` side by side needed about 56 GB
+  (run 034 added 16 GB of swap on the 48 GB machine). Without swap, set
+  `SIGNOFF_PARALLEL=2`. The fix of the summary's status files (commit
+  dc0866b) has not been run in a whole `make signoff`.
+- Release 1.2's workload measures 2.36 primitives per cycle where release
+  1.1's gives 2.40 on the same RTL, since the bench programs the block on
+  rclk at 10 ns and counts gclk cycles.
+- The spare flops of release 1.2 are on no scan chain, and none is on
+  rclk.
 
 - Three mutants survive the bench, each argued equivalent at the ports in
   `tb/README.rst`: the test-mode inverter of the `grst_n` reset select, ROB
@@ -183,9 +282,12 @@ Weaknesses found and left as they are:
 - Release 1.1's output drivers stay by their registers, a median 46.7 um
   from the pin. Only the six over 80 um got a port buffer at the pin, since
   the rows at the south pins had no room for more (run 025).
-- Hold from `scan_in[7]` reads 4.9 ps at FF in the session that writes the
-  timing model, which has no driving cell on the inputs. With the
-  specification's BUFx4 driving the input it is over 10 ps.
+- The timing models are now written from constraints with the
+  specification's BUFx4 on every data input, from the corner's own
+  library. The model writer leaves drivers out of its arcs, so the models
+  are unchanged, but the session that writes them reads hold as sign-off
+  does (10.5 ps at FF on release 1.1, where 4.9 ps at `scan_in[7]` came
+  from the missing driver).
 - Sign-off's lock check of `signoff/prx_eco1.toml` has no limits item, since
   no locked limits file carries that name. The configuration includes the
   locked `signoff/prx.limits.toml` through the settings it shares with
