@@ -34,24 +34,24 @@ Release 1.1 is the current release of the 1.35 GHz grade. It is the release 1.0 
 an ECO (`make eco1`, run 025) that gives every output a driver as strong as
 the port buffer and at least 10 ps of hold at FF in both modes, the SRAM
 inputs included. The RTL, constraints and flow of release 1.0 are
-unchanged, and `make signoff` from a clean checkout builds both layouts
-and signs off both configurations: release 1.0 with `signoff/prx.toml` and
-release 1.1 with `signoff/prx_eco1.toml`, which holds the layout to release
-1.0 by sign-off's frozen check. The whole sign-off of release 1.1 gave
+unchanged, and `signoff/prx_eco1.toml` holds the layout to release 1.0 by
+sign-off's frozen check. The whole sign-off of release 1.1 gave
 **SIGNOFF PASS prx_eco1, 29 checks passed** (run 026), and its release
 bars (`signoff run --release`, run 027) gave **SIGNOFF PASS prx_eco1, 30
 checks passed**, the recorded figures included.
 
-Neither release is signed off against the requirements. They count a design
+No release is signed off against the requirements. They count a design
 as signed off when one run gives SIGNOFF PASS at every level and the
 project's own scripts pass on it, and the RC fit check (flow item 2) fails
-on both layouts: 51.4% of the nets over 20 um within 10% of extraction on
-release 1.0 (run 023) and 53.3% on release 1.1 (run 026), against 95%,
-after the three attempts of runs 012, 017 and 018. Sign-off itself passes
-on both (runs 023 and 026), because it does not judge the project's own
-row in `tb/pending`. Of the other own checks, all pass on both
-layouts except the output driver check, which release 1.0 fails; that is
-what the ECO mends.
+on every layout: 51.4% of the nets over 20 um within 10% of extraction on
+release 1.0 (run 023), 53.3% on release 1.1 (run 026) and 51.6% on release
+1.2 (run 034), against 95%, after the three attempts of runs 012, 017 and
+018. Sign-off itself passes on all three (run 034), because it does not
+judge the project's own rows in `tb/pending`. Of the other own checks, all
+pass on the three layouts except the output driver check, which release
+1.0 fails (the ECO of release 1.1 mends it, and release 1.2's flow sizes
+the drivers itself), and the timing model read-back, which misses on
+releases 1.1 and 1.2.
 
 Sign-off is the installed command `signoff`, which the project needs and
 does not contain. Only its SIGNOFF PASS counts as signed off by sign-off.
@@ -78,7 +78,7 @@ Release 1.2 (left) and release 1.1 (right), routed.
 | Layout | DEF MD5 `8cd7789dc295`, 193,827 instances with fill, 825 spare cells |
 | Sign-off | run 034, 2026-12-21: SIGNOFF PASS prx_1500, 28 checks, the frozen check and the hold goal included |
 | Release bars | run 035, `signoff run signoff/prx_1500.toml --release` on run 034's layout (its record gives the verdict) |
-| Open | the RC fit target, 51.6% against 95% (own row in `tb/pending`) |
+| Open | the RC fit target, 51.6% against 95%, and the timing model read-back, 7.9 ps at `src0_valid` in the SS model against 5 ps (own rows in `tb/pending`) |
 | Hand-off views | `make views-1500`; read back against run 034: layout and slack pass (within 3.5 ps of sign-off), the model check misses at SS (`doc/integration.rst`) |
 
 The figures come from run 034, `make signoff` as one call from a clean
@@ -126,13 +126,13 @@ the grade; its flow is left out of CI, which already takes about 33 of its
 | Change from 1.0 | 1,224 output inverters sized from INVx1 to INVx6, 6 port buffers at far output pins, 532 hold buffers, 4 constant outputs routed again; outline, pins, ports, logic and clock tree unchanged (frozen check) |
 | Sign-off | run 026, 2026-12-21: SIGNOFF PASS prx_eco1, 29 checks, the frozen check and both ECO goals included |
 | Release bars | run 027, 2026-12-21: SIGNOFF PASS prx_eco1, 30 checks, every recorded figure within its bound |
-| Open | the RC fit target, 53.3% against 95% (own row in `tb/pending`) |
+| Open | the RC fit target, 53.3% against 95%, and the timing model read-back with the input driver, 5.4 ps at `ras0_credit` against 5 ps (own rows in `tb/pending`) |
 | Hand-off views | `make views-eco1`; read back against run 026 (`doc/integration.rst`) |
 
 ## Release 1.0
 
-Release 1.0 is still built by `make final` and signed off by the first half
-of `make signoff`.
+Release 1.0 is still built by `make final` and signed off by `make
+signoff` (run 034).
 
 | Item | Value |
 |---|---|
