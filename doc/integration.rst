@@ -1142,11 +1142,10 @@ What was not checked
   57 ps (``rrst_n``) at FF and by 230 ps and 94 ps at SS, against bounds of
   1,111 ps and 14 ns. That was not looked into. The outputs were compared
   only at the sampled ports.
-- The 1.5 GHz grade's views were built and read back only from the
-  release 1.1 layout under the grade's constraints, since the grade's
-  layout had not been built. Their slack read-back cannot run without the
-  grade's sign-off report. Read back against release 1.1's sign-off
-  instead, functional setup came out 73.6 to 74.0 ps lower, as the 74 ps
-  between the periods gives, and the other figures within 0.1 ps.
+- The 1.5 GHz grade's views were read back from its own layout against
+  the sign-off of run 034: the layout and slack parts pass (slack within
+  3.5 ps of sign-off), and the model part fails at SS, where the model
+  reads hold at ``src0_valid`` 7.9 ps more pessimistic than flat. Its FF
+  model is within 3.6 ps.
 - No timing model of shift mode or of TT was written.
 - The stand-alone constraints were read by OpenSTA only.
