@@ -10,14 +10,11 @@ inverters sized to INVx6 before placement. ``make final-1500`` ran on
 Synthesis
 ---------
 
-The first synthesis at 667 ps reported the clock out of reach and relaxed
-the whole clock (FLOW-042), on a path from the reset synchronizer to
-``src5_ready``::
-
-  Note: [FLOW-040] 70220 cells, 20090 of them registers, area 17860.8; the clock
-    of 667 ps is missed by 111 ps, by an estimate of the layout
-  Path from u_grst_sync.sync_q$_DFF_PN0_/QN to src5_ready: starts at 0.000,
-    arrives at 185.845, is needed at 75.275, slack -110.570
+The first synthesis at 667 ps (70,220 cells) found the clock out of reach
+by 111 ps in its layout estimate and relaxed the whole clock, on a path
+from the reset synchronizer's last stage to ``src5_ready``: it arrived at
+185.8 ps where the estimate needed it at 75.3 ps. The log lines are in
+``tools/README.rst``, The 1.5 GHz grade.
 
 The estimate adds a clock tree of 153 ps to the launching register and none
 to the output, but the port budgets count from the registers' mean clock
@@ -109,8 +106,8 @@ Three classes missed once the tree stood:
 Hold
 ----
 
-The routed ECO, now asked for 10.5 ps, reached only +2.2 ps
-(``RSZ-0064``). The worst path ran from ``u_regs.hold_addr`` on rclk to
+The routed ECO, now asked for 10.5 ps, reached only +2.2 ps, and the
+repair reported hold that it could not mend within the margin. The worst path ran from ``u_regs.hold_addr`` on rclk to
 ``u_regs.response`` on gclk, which shift mode times as synchronous: rclk's
 tree of 77 registers reached them 112 ps before gclk's at FF. The ECO also
 reported 1,224 outputs with no slew limit, the slowest at 288.6 ps

@@ -16,9 +16,8 @@ cause, and rebuilt it from synthesis on 2026-12-21.
   the grade's layout constraints, and every register's clock pin a latency
   of 0, so that placement and repair see the gates' enable paths. The
   timer moves a gate's registers with it otherwise: the first launch
-  reported 17,065 register clock pins timed as ideal during the tree
-  (CTS-0940), so the registers now keep 0, and both are taken off once the
-  tree stands.
+  reported 17,065 register clock pins timed as ideal during the tree, so
+  the registers now keep 0, and both are taken off once the tree stands.
 - A 100 ps transition limit on every output in the grade's layout
   constraints, for the output drive (120 ps at the pin).
 
