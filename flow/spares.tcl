@@ -219,7 +219,7 @@ set site_step [expr {round($grid_site_width * $dbu)}]
 set row_step [expr {round($grid_row_height * $dbu)}]
 
 # Create the groups. The flops stay free of dont_touch, since the tree
-# builder must connect their clock pins (ODB-0370).
+# builder must reconnect their clock pins, and a dont_touch pin cannot be.
 set region_groups {}
 set kept {}
 set group 0
