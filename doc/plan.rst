@@ -553,12 +553,21 @@ Four classes of path bind at 667 ps. Each is closed where it arises:
        queue counts ``u_src*.used_q``
      - Gate delay. The oldest drain pointer is a tree of serial-number
        comparisons over eight rasters, about 25 gates deep.
-     - Vt and sizing. Repair swaps the cells of these paths to SLVT: a third
-       of the window unit's cells are SLVT.
+     - Vt and sizing. Repair swaps the cells of these paths to SLVT: on
+       run 031 a third of the window unit's cells were SLVT.
    * - The register port's paths from rclk to gclk, for hold in shift mode
      - Clock balance. rclk's tree of 77 registers was 112 ps ahead of gclk's
        at FF.
      - Six buffers at the root of rclk's tree bring it to gclk's arrival.
+
+The other classes that the 1.35 GHz grade's slack foretold needed no fix
+of their own at 667 ps: repair closed them with the stage margins. At the
+final stage of run 033 the ownership cones (``u_own.cover_x_q``) keep
+38.3 ps, the hub's allocation and admission (``u_hub.g_source.request_q``
+and ``admitted_q``) 39.2 ps, the drain look-ahead (``u_rob.near_skipped``)
+44.9 ps and the window credit logic 45.1 ps, by the flow's own extraction.
+The crossbar's data registers, at the end of the traversal from the west
+strip through the hub, keep 77.7 ps.
 
 Synthesis for the grade gives gclk a latency of 1 ps, so that its estimate
 counts the clock tree only behind the clock gates. Without it, the estimate
