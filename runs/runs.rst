@@ -46,6 +46,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 032    2026-12-21  signoff    27.4      0.0       10.8                 0         22,230.6
 033    2026-12-21  final      32.6      0.0       4.0        0         0         22,252.0
 034    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
+035    2026-12-21  release    33.5      0.0       10.5                 0         22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -142,6 +143,9 @@ The records are:
   three layouts from a clean clone at their DEF MD5s, SIGNOFF PASS for
   each configuration, release 1.2's recorded sign-off and the project's
   checks of each. Its row is release 1.2's sign-off.
+- Run 035, "Release 1.2: the release bars": ``signoff run --release`` on
+  run 034's layout, SIGNOFF PASS with 29 checks and every recorded figure
+  within its bound. Its row repeats run 034's figures.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

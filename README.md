@@ -27,7 +27,8 @@ drop-in for release 1.1. `make signoff` from a clean checkout builds and
 signs off all three configurations: one call on a clean clone gave SIGNOFF
 PASS for release 1.0 (`signoff/prx.toml`), release 1.1
 (`signoff/prx_eco1.toml`) and release 1.2 (`signoff/prx_1500.toml`), with
-releases 1.0 and 1.1 at their DEF MD5s (run 034). No release is signed off
+releases 1.0 and 1.1 at their DEF MD5s (run 034), and release 1.2's
+release bars passed (run 035). No release is signed off
 against the requirements, because the RC fit target is missed on all three.
 
 Release 1.1 is the current release of the 1.35 GHz grade. It is the release 1.0 layout changed by
@@ -77,7 +78,7 @@ Release 1.2 (left) and release 1.1 (right), routed.
 | Commit | 9c74cf4, the commit that run 034 built and signed off (the layout's flow, RTL and constraints are those of 9671ff8) |
 | Layout | DEF MD5 `8cd7789dc295`, 193,827 instances with fill, 825 spare cells |
 | Sign-off | run 034, 2026-12-21: SIGNOFF PASS prx_1500, 28 checks, the frozen check and the hold goal included |
-| Release bars | run 035, `signoff run signoff/prx_1500.toml --release` on run 034's layout (its record gives the verdict) |
+| Release bars | run 035, 2026-12-21: SIGNOFF PASS prx_1500, 29 checks, every recorded figure within its bound |
 | Open | the RC fit target, 51.6% against 95%, and the timing model read-back, 7.9 ps at `src0_valid` in the SS model against 5 ps (own rows in `tb/pending`) |
 | Hand-off views | `make views-1500`; read back against run 034: layout and slack pass (within 3.5 ps of sign-off), the model check misses at SS (`doc/integration.rst`) |
 
