@@ -47,6 +47,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 033    2026-12-21  final      32.6      0.0       4.0        0         0         22,252.0
 034    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
 035    2026-12-21  release    33.5      0.0       10.5                 0         22,252.0
+036    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -146,6 +147,11 @@ The records are:
 - Run 035, "Release 1.2: the release bars": ``signoff run --release`` on
   run 034's layout, SIGNOFF PASS with 29 checks and every recorded figure
   within its bound. Its row repeats run 034's figures.
+- Run 036, "make signoff and CI again, on a new build machine": the whole
+  ``make signoff`` and ``.ci/run`` from clean clones of one commit, with
+  the three layouts at their DEF MD5s, SIGNOFF PASS for each
+  configuration with the lock check applied, and CI passing in 34 minutes
+  39 seconds. Its row is release 1.2's sign-off, equal to run 034's.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

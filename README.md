@@ -28,7 +28,10 @@ signs off all three configurations: one call on a clean clone gave SIGNOFF
 PASS for release 1.0 (`signoff/prx.toml`), release 1.1
 (`signoff/prx_eco1.toml`) and release 1.2 (`signoff/prx_1500.toml`), with
 releases 1.0 and 1.1 at their DEF MD5s (run 034), and release 1.2's
-release bars passed (run 035). No release is signed off
+release bars passed (run 035). On a new build machine, run 036 repeated
+the call from a clean clone of commit 253e040 with the lock check applied:
+the same three DEF MD5s, SIGNOFF PASS for each configuration, and the
+same figures; CI passed there in 34 minutes 39 seconds. No release is signed off
 against the requirements, because the RC fit target is missed on all three.
 
 Release 1.1 is the current release of the 1.35 GHz grade. It is the release 1.0 layout changed by
@@ -77,7 +80,7 @@ Release 1.2 (left) and release 1.1 (right), routed.
 | Version | 1.2 |
 | Commit | 9c74cf4, the commit that run 034 built and signed off (the layout's flow, RTL and constraints are those of 9671ff8) |
 | Layout | DEF MD5 `8cd7789dc295`, 193,827 instances with fill, 825 spare cells |
-| Sign-off | run 034, 2026-12-21: SIGNOFF PASS prx_1500, 28 checks, the frozen check and the hold goal included |
+| Sign-off | run 034, 2026-12-21: SIGNOFF PASS prx_1500, 28 checks, the frozen check and the hold goal included; run 036 on a new build machine: SIGNOFF PASS prx_1500, 30 checks, the lock and record checks included |
 | Release bars | run 035, 2026-12-21: SIGNOFF PASS prx_1500, 29 checks, every recorded figure within its bound |
 | Open | the RC fit target, 51.6% against 95%, and the timing model read-back, 7.9 ps at `src0_valid` in the SS model against 5 ps (own rows in `tb/pending`) |
 | Hand-off views | `make views-1500`; read back against run 034: layout and slack pass (within 3.5 ps of sign-off), the model check misses at SS (`doc/integration.rst`) |
@@ -114,8 +117,9 @@ arrival for hold in shift (run 029), and repair puts SLVT where gate delay
 binds (`doc/plan.rst`, 1.5 GHz grade). Synthesis counts the clock tree
 only behind the clock gates (run 028). The grade's stage margins come from
 its own runs (run 031). CI runs only sign-off's lock and design checks of
-the grade; its flow is left out of CI, which already takes about 33 of its
-30 minutes' aim with the release 1.0 flow.
+the grade; its flow is left out of CI, which already takes about 35 of its
+30 minutes' aim with the release 1.0 flow (34 minutes 39 seconds in run
+036).
 
 ## Release 1.1
 
@@ -218,7 +222,7 @@ let make create the folder.
 | `make final-1500` | Release 1.2, the 1.5 GHz grade, from synthesis to GDS in `build/1500/`; `synth-1500`, `place-1500` and the other stage targets stop earlier |
 | `make views-1500` | The hand-off views of release 1.2 in `build/1500/views/`; `make views-check-1500` reads them back |
 | `make checks-1500` | The project's own checks, the output driver check and the spares check on the release 1.2 layout |
-| `make signoff` | All three configurations from a clean checkout: the three layouts, their pictures and views one after another, the three whole sign-offs side by side, the project's own checks of each, then a summary of the six results (189 minutes in run 034); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time, and `SIGNOFF_RECORD_1500=--record` records release 1.2 alone. `make signoff-1.0`, `signoff-1.1` and `signoff-1.2` run one configuration |
+| `make signoff` | All three configurations from a clean checkout: the three layouts, their pictures and views one after another, the three whole sign-offs side by side, the project's own checks of each, then a summary of the six results (189 minutes in run 034, 194 in run 036); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time, and `SIGNOFF_RECORD_1500=--record` records release 1.2 alone. `make signoff-1.0`, `signoff-1.1` and `signoff-1.2` run one configuration |
 | `make signoff-1500-release` | The release bars of release 1.2 |
 | `make signoff-release` | The release bars of release 1.0 |
 | `make signoff-eco1-release` | The release bars of release 1.1 |
@@ -258,9 +262,10 @@ Weaknesses found and left as they are:
   032, over sign-off's 33 ps window, and 6.5 ps with it on run 033. The
   flow's clock report flags a register outside 30 ps but does not stop.
 - The three sign-offs of `make signoff` side by side needed about 56 GB
-  (run 034 added 16 GB of swap on the 48 GB machine). Without swap, set
-  `SIGNOFF_PARALLEL=2`. The fix of the summary's status files (commit
-  dc0866b) has not been run in a whole `make signoff`.
+  (runs 034 and 036 added 16 GB of swap on the 48 GB machine, and up to
+  9 GB of it was in use). Without swap, set `SIGNOFF_PARALLEL=2`.
+- CI takes about 35 minutes against its aim of 30 (34 minutes 39 seconds
+  in run 036); the routed layout checks are its longest step.
 - Release 1.2's workload measures 2.36 primitives per cycle where release
   1.1's gives 2.40 on the same RTL, since the bench programs the block on
   rclk at 10 ns and counts gclk cycles.
