@@ -400,6 +400,18 @@ clock. ``make checks-1500`` runs it on the grade's routed layout, and the
 bad case, ``tests/cases/spares_untied.def``, has one group whose
 ``spare_nor2_0/B`` is left open (``make spares-bad``).
 
+Gates with shared inputs
+------------------------
+
+``scripts/shared_inputs.py`` counts the standard cells of a gate-level
+netlist that have two or more inputs on one net, with each cell's inputs
+taken from its LEF, and lists the cells most used so. It leaves out macros,
+cells without inputs and the spare cells, whose inputs are tied on purpose.
+It is a report and judges nothing: no make target runs it, and it has no
+limit. It stops on a netlist without instances or with a cell that no LEF
+describes (tried once, in run 037, on a netlist of one unknown cell). Run
+037 gives its counts on the netlists of the three releases.
+
 Results
 -------
 
