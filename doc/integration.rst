@@ -1114,8 +1114,10 @@ found all 56 arcs of 14 ports within 0.5 ps, but that comparison left the
 driver's effect out.
 
 On an earlier layout (DEF MD5 ``516fc741ca1b``) the SS model gave hold from
-``src0_valid`` 5.5 ps worse than the flat block. The cause in the model
-writer was not found. On both releases that arc agrees within 0.1 ps with
+``src0_valid`` 5.5 ps worse than the flat block. The cause was not found
+on that layout; on the 1.5 GHz grade the same arc's difference comes from
+the two timers' delays at a gate with two inputs on one net (see What was
+not checked). On both releases that arc agrees within 0.1 ps with
 an ideal edge, and reads 1.0 ps (FF) and 1.2 ps (SS) better through the
 model with the driver. Because the cause is unknown, time hold at the
 parent with the flat block as well as with the model.
@@ -1143,9 +1145,18 @@ What was not checked
   1,111 ps and 14 ns. That was not looked into. The outputs were compared
   only at the sampled ports.
 - The 1.5 GHz grade's views were read back from its own layout against
-  the sign-off of run 034: the layout and slack parts pass (slack within
-  3.5 ps of sign-off), and the model part fails at SS, where the model
-  reads hold at ``src0_valid`` 7.9 ps more pessimistic than flat. Its FF
-  model is within 3.6 ps.
+  the sign-off of run 034, and again on a new build machine against run
+  036 (run 037): the layout and slack parts pass (slack within 3.5 ps of
+  sign-off), and the model part fails at SS, where the model reads hold at
+  ``src0_valid`` 7.9 ps more pessimistic than flat. Its FF model is within
+  3.6 ps. The models are written in the router's timer, and flat timing
+  here is OpenSTA's. On the grade the router's timer reads the hold from
+  ``src0_valid`` at -170.2 ps under the check's constraints, to
+  ``u_src0.phase_q`` through ``_115905_``, an AO32x1 whose A2 and A3 share
+  one net; it times that gate 14.0 ps from A2, where OpenSTA gives
+  22.8 ps and reads the same path at -160.7 ps. The model agrees with the
+  router's timer within 0.5 ps. Synthesis gives about 14,000 gates such
+  shared inputs (Sagamore-PRX, Open items), so a parent that reads the
+  models should also time hold at the inputs with the flat block.
 - No timing model of shift mode or of TT was written.
 - The stand-alone constraints were read by OpenSTA only.

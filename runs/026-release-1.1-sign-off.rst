@@ -137,7 +137,7 @@ points), the stand-alone constraint files, the slack of the delivered
 netlist, SPEF and SDC in OpenSTA within 0.4 ps of sign-off's in both modes
 at SS, TT and FF, and the SS and FF timing models within 0.5 ps of flat
 timing on 56 arcs. The three bad cases failed, as they must.
-``doc/integration.rst`` gives the tables.
+Sagamore-PRX integration, Reading the views back, gives the tables.
 
 Not run here
 ------------

@@ -123,4 +123,4 @@ passed each.
      - 23 min 55 s
 
 CI stays over its 30 minute aim by about five minutes, as in the runs of
-``runs/ci-time.rst``; the routed layout checks are its longest step.
+the CI time record; the routed layout checks are its longest step.

@@ -48,6 +48,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 034    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
 035    2026-12-21  release    33.5      0.0       10.5                 0         22,252.0
 036    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
+037    2026-12-21  release    33.5      0.0       10.5                 0         22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -152,6 +153,12 @@ The records are:
   the three layouts at their DEF MD5s, SIGNOFF PASS for each
   configuration with the lock check applied, and CI passing in 34 minutes
   39 seconds. Its row is release 1.2's sign-off, equal to run 034's.
+- Run 037, "Release 1.2 on the new build machine: release bars, views,
+  and the model's miss at src0_valid": ``signoff run --release`` on run
+  036's layout with the lock check applied, the views read back, and the
+  cause of the SS model's miss, a gate with two inputs on one net that
+  the router's timer and OpenSTA time differently. Its row repeats run
+  036's figures.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

@@ -31,7 +31,8 @@ releases 1.0 and 1.1 at their DEF MD5s (run 034), and release 1.2's
 release bars passed (run 035). On a new build machine, run 036 repeated
 the call from a clean clone of commit 253e040 with the lock check applied:
 the same three DEF MD5s, SIGNOFF PASS for each configuration, and the
-same figures; CI passed there in 34 minutes 39 seconds. No release is signed off
+same figures; CI passed there in 34 minutes 39 seconds, and release 1.2's
+release bars passed again with the lock check applied (run 037). No release is signed off
 against the requirements, because the RC fit target is missed on all three.
 
 Release 1.1 is the current release of the 1.35 GHz grade. It is the release 1.0 layout changed by
@@ -64,7 +65,7 @@ does not contain. Only its SIGNOFF PASS counts as signed off by sign-off.
 
 Release 1.2 is the same RTL closed at 667 ps (1.5 GHz) at SS, in the
 outline, pins and pin order of release 1.1, so that the parent can take
-either layout without a change to its floorplan (`doc/integration.rst`,
+either layout without a change to its floorplan (Sagamore-PRX integration,
 Release 1.2). `make final-1500` builds it into `build/1500` with the
 grade's constraints (`constraints/prx_1500_func.sdc`,
 `constraints/prx_1500_flow.sdc`) and settings (`flow/pnr_1500.toml`), and
@@ -81,9 +82,9 @@ Release 1.2 (left) and release 1.1 (right), routed.
 | Commit | 9c74cf4, the commit that run 034 built and signed off (the layout's flow, RTL and constraints are those of 9671ff8) |
 | Layout | DEF MD5 `8cd7789dc295`, 193,827 instances with fill, 825 spare cells |
 | Sign-off | run 034, 2026-12-21: SIGNOFF PASS prx_1500, 28 checks, the frozen check and the hold goal included; run 036 on a new build machine: SIGNOFF PASS prx_1500, 30 checks, the lock and record checks included |
-| Release bars | run 035, 2026-12-21: SIGNOFF PASS prx_1500, 29 checks, every recorded figure within its bound |
+| Release bars | run 035, 2026-12-21: SIGNOFF PASS prx_1500, 29 checks, every recorded figure within its bound; run 037 on the new build machine: SIGNOFF PASS prx_1500, 30 checks, the lock check included |
 | Open | the RC fit target, 51.6% against 95%, and the timing model read-back, 7.9 ps at `src0_valid` in the SS model against 5 ps (own rows in `tb/pending`) |
-| Hand-off views | `make views-1500`; read back against run 034: layout and slack pass (within 3.5 ps of sign-off), the model check misses at SS (`doc/integration.rst`) |
+| Hand-off views | `make views-1500`; read back against runs 034 and 036: layout and slack pass (within 3.5 ps of sign-off), the model check misses at SS, where the router's timer and OpenSTA time one gate differently (run 037; Sagamore-PRX integration, Reading the views back) |
 
 The figures come from run 034, `make signoff` as one call from a clean
 clone, unless the row names another run.
@@ -114,7 +115,7 @@ The grade closes at its cause: the sources' ingress clock gates are held
 beside their pins during placement (run 030), the reset synchronizer's last
 stage is clocked early (runs 029 and 033), rclk's tree is delayed to gclk's
 arrival for hold in shift (run 029), and repair puts SLVT where gate delay
-binds (`doc/plan.rst`, 1.5 GHz grade). Synthesis counts the clock tree
+binds (Sagamore-PRX specification, 1.5 GHz grade). Synthesis counts the clock tree
 only behind the clock gates (run 028). The grade's stage margins come from
 its own runs (run 031). CI runs only sign-off's lock and design checks of
 the grade; its flow is left out of CI, which already takes about 35 of its
@@ -131,8 +132,8 @@ the grade; its flow is left out of CI, which already takes about 35 of its
 | Change from 1.0 | 1,224 output inverters sized from INVx1 to INVx6, 6 port buffers at far output pins, 532 hold buffers, 4 constant outputs routed again; outline, pins, ports, logic and clock tree unchanged (frozen check) |
 | Sign-off | run 026, 2026-12-21: SIGNOFF PASS prx_eco1, 29 checks, the frozen check and both ECO goals included |
 | Release bars | run 027, 2026-12-21: SIGNOFF PASS prx_eco1, 30 checks, every recorded figure within its bound |
-| Open | the RC fit target, 53.3% against 95%, and the timing model read-back with the input driver, 5.4 ps at `ras0_credit` against 5 ps (own rows in `tb/pending`) |
-| Hand-off views | `make views-eco1`; read back against run 026 (`doc/integration.rst`) |
+| Open | the RC fit target, 53.3% against 95%, and the timing model read-back with the input driver, up to 7.6 ps at `ras0_credit` against 5 ps (own rows in `tb/pending`) |
+| Hand-off views | `make views-eco1`; read back against run 026 (Sagamore-PRX integration, Reading the views back) |
 
 ## Release 1.0
 
@@ -185,32 +186,38 @@ because the kit ships only a typical view of them.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan, clocking, power, timing
-  budgets, stage margins and what the RC fit compares.
-- `doc/interface.rst`: ports, registers and what is seen at them.
-- `doc/integration.rst`: the notes for chip integration, with the hand-off
-  views and how they were read back.
-- `doc/flow.rst`: how to run each stage of the flow, its settings and its
-  technology set-up.
-- `doc/front.rst`, `doc/rob.rst`, `doc/regs.rst`: the design of the units.
-- `doc/design_review.rst`: the review table.
-- `doc/protocol_models.rst`: the protocol models and what they found.
-- `doc/checks.rst`: the project's own check scripts.
-- `tb/README.rst`: the testbench, its runs and the surviving mutants.
-- `runs/runs.rst`: the table of runs, with a record of each run that decided
-  something.
-- `tools/README.rst`: the tools, their versions and which one runs each step.
+- Sagamore-PRX specification (`doc/plan.rst`): floorplan, clocking, power,
+  timing budgets, stage margins and what the RC fit compares.
+- Sagamore-PRX interface (`doc/interface.rst`): ports, registers and what
+  is seen at them.
+- Sagamore-PRX integration (`doc/integration.rst`): the notes for chip
+  integration, with the hand-off views and how they were read back.
+- Sagamore-PRX layout flow (`doc/flow.rst`): how to run each stage of the
+  flow, its settings and its technology set-up.
+- Source side and crossbar (`doc/front.rst`), Reorder buffer
+  (`doc/rob.rst`) and Register port crossing (`doc/regs.rst`): the design
+  of the units.
+- Design review (`doc/design_review.rst`): the review table.
+- Protocol models (`doc/protocol_models.rst`): the protocol models and what
+  they found.
+- Project checks (`doc/checks.rst`): the project's own check scripts.
+- Sagamore-PRX testbench (`tb/README.rst`): the testbench, its runs and the
+  surviving mutants.
+- Runs (`runs/runs.rst`): the table of runs, with a record of each run that
+  decided something.
+- Tools (`tools/README.rst`): the tools, their versions and which
+  one runs each step.
 
 ## Building
 
-You need the installed tools named in `tools/README.rst`, the ASAP7 platform
+You need the installed tools named in Tools (`tools/README.rst`), the ASAP7 platform
 under `$FLOW_HOME`, and the sign-off command `signoff`. Make `build` a link
 to a folder of your own (for example `ln -s /var/cache/prx-build build`), or
 let make create the folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: sign-off's function checks (lock, design, bench, mutants, coverage), and the lock and design checks of release 1.2, beside the flow through routing and GDS, the floorplan check, sign-off's early check on the placed design, the equivalence proofs, and sign-off's macros, grid, routing and slack checks on the release 1.0 layout. It does not run the release 1.1 ECO, which took it from 29 to 38 minutes (`runs/ci-time.rst`), nor the flow of release 1.2, which would add about 15 minutes of layout and 20 of layout checks; `make signoff` runs both |
+| `make ci` | The test command: sign-off's function checks (lock, design, bench, mutants, coverage), and the lock and design checks of release 1.2, beside the flow through routing and GDS, the floorplan check, sign-off's early check on the placed design, the equivalence proofs, and sign-off's macros, grid, routing and slack checks on the release 1.0 layout. It does not run the release 1.1 ECO, which took it from 29 to 38 minutes (the CI time record in Runs), nor the flow of release 1.2, which would add about 15 minutes of layout and 20 of layout checks; `make signoff` runs both |
 | `make synth` | Netlist and cell count in `build/synth/` |
 | `make place` | Floorplan and placement in `build/pnr/`, with a database after each stage |
 | `make final` | Clock tree, routing, the flow's own repair on the routes, final DEF, database and GDS of release 1.0 |
@@ -230,7 +237,7 @@ let make create the folder.
 | `make model` | The protocol models (outside CI) |
 
 A stage reruns only when the content of its inputs changes. The stages are
-described in `doc/flow.rst`.
+described in the layout flow document (Sagamore-PRX layout flow).
 
 ## Open items
 
@@ -247,10 +254,15 @@ described in `doc/flow.rst`.
 - Timing models (own check, `tb/pending`): read back against flat timing
   with the specification's driver and loads, release 1.2's SS model reads
   hold at `src0_valid` 7.9 ps more pessimistic than flat (run 034), and
-  release 1.1's FF model reads hold at `ras0_credit` 5.4 ps more
-  optimistic, over the 5 ps tolerance. The model lumps the wire between a
-  south-edge pin and its port buffer into one capacitance. The integration
-  notes list the inputs to time flat.
+  release 1.1's models read hold at `ras0_credit` 5.4 ps (FF) and 7.2 ps
+  (SS) more optimistic and its setup 6.0 and 7.6 ps more pessimistic, over
+  the 5 ps tolerance (run 037). Release 1.1's model lumps the wire
+  between a south-edge pin and its port buffer into one capacitance.
+  Release 1.2's model is written in the router's timer, which reads
+  `src0_valid`'s hold 8.4 ps worse than OpenSTA does, because it times an
+  AO32x1 whose A2 and A3 share one net 14.0 ps from A2 where OpenSTA gives
+  22.8 ps (run 037); the model agrees with the router's flat timing within
+  0.5 ps. The integration notes list the inputs to time flat.
 
 Weaknesses found and left as they are:
 
@@ -271,9 +283,21 @@ Weaknesses found and left as they are:
   rclk at 10 ns and counts gclk cycles.
 - The spare flops of release 1.2 are on no scan chain, and none is on
   rclk.
+- Synthesis maps 14,737 of the 70,556 standard cells of release 1.2's
+  netlist (14,329 of 70,921 in releases 1.0 and 1.1) to gates with two
+  inputs on one net, as `scripts/shared_inputs.py` counts them, nearly all
+  OA332x1, AO32x1, AO332x1 and OA331x1 standing in for smaller functions
+  whose x1 cells are missing once the fractional drive strengths are
+  barred. The library's arcs hold the other inputs still while one
+  switches, so timers can differ on such a gate: at the AO32x1 on
+  `src0_valid`'s hold path the router's timer gives 14.0 ps and OpenSTA
+  22.8 ps at SS (run 037). The flow repairs with the router's timer,
+  which reads that arc faster, the safe side for hold; which timer is
+  nearer the silicon was not studied. The netlists were left as they are,
+  since a new mapping would change all three layouts.
 
 - Three mutants survive the bench, each argued equivalent at the ports in
-  `tb/README.rst`: the test-mode inverter of the `grst_n` reset select, ROB
+  Sagamore-PRX testbench: the test-mode inverter of the `grst_n` reset select, ROB
   5's SRAM clock gate held open, and the beat-entry load condition of
   source 1.
 - The flow itself still keeps 5 ps of hold and the kept INVx1 output
@@ -310,7 +334,7 @@ Weaknesses found and left as they are:
 - The parent must place its bumps on the feed lattice of the M9 straps
   (columns at x = 5 + 20k um, rows at y = 20 + 40k um).
 - The routed netlist's proof of one deep gate ends without an answer
-  unless it starts from reset (`tools/README.rst`); the proof that CI runs
+  unless it starts from reset (Tools); the proof that CI runs
   starts from reset and passes. CI proves release 1.0's routed netlist;
   release 1.1's is proved by sign-off's `equiv` check (run 026).
 - `make bench` builds the testbench in Verilator in 15 to 30 minutes, most
