@@ -92,14 +92,14 @@ wrote from the extraction rules:
 
 =================================  ===========  ===========
 Figure                             Run 009      Run 010
-=================================  ===========  ===========
-Estimate                           kit values   rules
-Nets over 20 um                    13,167       13,139
-Within 10% of extraction           48.1%        55.5%
-Median ratio                       1.074        1.048
-10th and 90th percentile           0.905, 1.299 0.898, 1.221
-Capacitance fit R^2                0.972        0.971
-=================================  ===========  ===========
+=================================  ============  ============
+Estimate                           kit values    rules
+Nets over 20 um                    13,167        13,139
+Within 10% of extraction           48.1%         55.5%
+Median ratio                       1.074         1.048
+10th and 90th percentile           0.905, 1.299  0.898, 1.221
+Capacitance fit R^2                0.972         0.971
+=================================  ============  ============
 
 The per-layer values fitted on run 010 lie within 5% of those fitted on run
 009 (M5 0.177 against 0.187 fF/um, the others closer). The worst net,

@@ -1,5 +1,5 @@
 Release 1.2 on the new build machine: release bars, views, and the model's miss at src0_valid
-============================================================================================
+=============================================================================================
 
 All of this ran in the clone of run 036 (commit 253e040), on its layouts
 (release 1.2's DEF MD5 ``8cd7789dc295``) and against its sign-off reports,

@@ -18,37 +18,37 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 004    2026-12-20  placement  -735.8    -281,427  -9.7                            22,140.4
 005    2026-12-20  placement  48.1      0.0       -10.4                 7,125     21,761.1
 006    2026-12-20  placement  26.9      0.0       -10.6                 3,363     21,759.5
-007    2026-12-20  grt        -46.7     -62.5     6.4        0                   23,085.6
-008    2026-12-20  drt                                       0         0         23,085.6
-009    2026-12-20  final      27.0      0.0       4.0        0         0         21,637.8
-010    2026-12-20  final      50.6      0.0       4.9        0         0         21,792.9
+007    2026-12-20  grt        -46.7     -62.5     6.4        0                    23,085.6
+008    2026-12-20  drt                                       0         0          23,085.6
+009    2026-12-20  final      27.0      0.0       4.0        0         0          21,637.8
+010    2026-12-20  final      50.6      0.0       4.9        0         0          21,792.9
 011    2026-12-20  cts        54.2      0.0       5.0                             21,314.0
 012    2026-12-20  grt        19.7      0.0       6.3        0                    21,637.8
 013    2026-12-20  signoff    61.0      0.0       2.5                             21,792.9
-014    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
-015    2026-12-20  signoff    38.4      0.0       -68.9                0         21,637.8
-016    2026-12-20  grt        39.1      0.0       5.3                            21,613.2
-017    2026-12-20  final      53.4      0.0       5.0        0         0         21,817.7
-018    2026-12-20  final      34.8      0.0       7.3        0         0         21,708.9
-019    2026-12-20  signoff    36.5      0.0       2.8                  0         21,813.6
-020    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
-021    2026-12-20  signoff    38.7      0.0       1.6                  0         21,867.5
-022    2026-12-20  signoff    33.2      0.0       5.4                  0         21,922.0
-023    2026-12-20  signoff    34.8      0.0       5.1                  0         21,877.8
-024    2026-12-20  release    34.8      0.0       5.1                  0         21,877.8
-025    2026-12-21  eco        34.8      0.0       10.5                 0         21,999
-026    2026-12-21  signoff    34.8      0.0       10.5                 0         21,999
-027    2026-12-21  release    34.8      0.0       10.5                 0         21,999
-028    2026-12-21  final      -6.3      -8.1      2.2        0         0         22,107.6
-029    2026-12-21  final      -17.9     -18.0     2.2        0         0         22,078.2
-030    2026-12-21  final      27.6      0.0       8.4        0         0         21,971.8
-031    2026-12-21  signoff    29.7      0.0       9.6                  0         22,007.5
-032    2026-12-21  signoff    27.4      0.0       10.8                 0         22,230.6
-033    2026-12-21  final      32.6      0.0       4.0        0         0         22,252.0
-034    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
-035    2026-12-21  release    33.5      0.0       10.5                 0         22,252.0
-036    2026-12-21  signoff    33.5      0.0       10.5                 0         22,252.0
-037    2026-12-21  release    33.5      0.0       10.5                 0         22,252.0
+014    2026-12-20  final      53.4      0.0       5.0        0         0          21,817.7
+015    2026-12-20  signoff    38.4      0.0       -68.9                0          21,637.8
+016    2026-12-20  grt        39.1      0.0       5.3                             21,613.2
+017    2026-12-20  final      53.4      0.0       5.0        0         0          21,817.7
+018    2026-12-20  final      34.8      0.0       7.3        0         0          21,708.9
+019    2026-12-20  signoff    36.5      0.0       2.8                  0          21,813.6
+020    2026-12-20  signoff    38.7      0.0       1.6                  0          21,867.5
+021    2026-12-20  signoff    38.7      0.0       1.6                  0          21,867.5
+022    2026-12-20  signoff    33.2      0.0       5.4                  0          21,922.0
+023    2026-12-20  signoff    34.8      0.0       5.1                  0          21,877.8
+024    2026-12-20  release    34.8      0.0       5.1                  0          21,877.8
+025    2026-12-21  eco        34.8      0.0       10.5                 0          21,999
+026    2026-12-21  signoff    34.8      0.0       10.5                 0          21,999
+027    2026-12-21  release    34.8      0.0       10.5                 0          21,999
+028    2026-12-21  final      -6.3      -8.1      2.2        0         0          22,107.6
+029    2026-12-21  final      -17.9     -18.0     2.2        0         0          22,078.2
+030    2026-12-21  final      27.6      0.0       8.4        0         0          21,971.8
+031    2026-12-21  signoff    29.7      0.0       9.6                  0          22,007.5
+032    2026-12-21  signoff    27.4      0.0       10.8                 0          22,230.6
+033    2026-12-21  final      32.6      0.0       4.0        0         0          22,252.0
+034    2026-12-21  signoff    33.5      0.0       10.5                 0          22,252.0
+035    2026-12-21  release    33.5      0.0       10.5                 0          22,252.0
+036    2026-12-21  signoff    33.5      0.0       10.5                 0          22,252.0
+037    2026-12-21  release    33.5      0.0       10.5                 0          22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
