@@ -90,8 +90,8 @@ wrote from the extraction rules:
     ras0_data[109]: estimate 35.555 fF, extracted 6.566 fF (+441.5%)
   result FAIL
 
-=================================  ===========  ===========
-Figure                             Run 009      Run 010
+=================================  ============  ============
+Figure                             Run 009       Run 010
 =================================  ============  ============
 Estimate                           kit values    rules
 Nets over 20 um                    13,167        13,139
