@@ -118,9 +118,9 @@ arrival for hold in shift (run 029), and repair puts SLVT where gate delay
 binds (Sagamore-PRX specification, 1.5 GHz grade). Synthesis counts the clock tree
 only behind the clock gates (run 028). The grade's stage margins come from
 its own runs (run 031). CI runs only sign-off's lock and design checks of
-the grade; its flow is left out of CI, which already takes about 35 of its
-30 minutes' aim with the release 1.0 flow (34 minutes 39 seconds in run
-036).
+the grade; its flow is left out of CI, which already takes about 30 to 35
+minutes, its whole aim, with the release 1.0 flow (34 minutes 39 seconds in
+run 036, 29 minutes 41 seconds for commit 221cb98).
 
 ## Release 1.1
 
@@ -276,8 +276,9 @@ Weaknesses found and left as they are:
 - The three sign-offs of `make signoff` side by side needed about 56 GB
   (runs 034 and 036 added 16 GB of swap on the 48 GB machine, and up to
   9 GB of it was in use). Without swap, set `SIGNOFF_PARALLEL=2`.
-- CI takes about 35 minutes against its aim of 30 (34 minutes 39 seconds
-  in run 036); the routed layout checks are its longest step.
+- CI takes 30 to 35 minutes against its aim of 30 (34 minutes 39 seconds
+  in run 036, 29 minutes 41 seconds for commit 221cb98); the routed layout
+  checks are its longest step.
 - Release 1.2's workload measures 2.36 primitives per cycle where release
   1.1's gives 2.40 on the same RTL, since the bench programs the block on
   rclk at 10 ns and counts gclk cycles.
