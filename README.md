@@ -120,7 +120,8 @@ only behind the clock gates (run 028). The grade's stage margins come from
 its own runs (run 031). CI runs only sign-off's lock and design checks of
 the grade; its flow is left out of CI, which already takes about 30 to 35
 minutes, its whole aim, with the release 1.0 flow (34 minutes 39 seconds in
-run 036, 29 minutes 41 seconds for commit 221cb98).
+run 036, 29 minutes 41 seconds for commit 221cb98, 34 minutes 14 seconds
+for commit 47f54b1).
 
 ## Release 1.1
 
@@ -277,8 +278,8 @@ Weaknesses found and left as they are:
   (runs 034 and 036 added 16 GB of swap on the 48 GB machine, and up to
   9 GB of it was in use). Without swap, set `SIGNOFF_PARALLEL=2`.
 - CI takes 30 to 35 minutes against its aim of 30 (34 minutes 39 seconds
-  in run 036, 29 minutes 41 seconds for commit 221cb98); the routed layout
-  checks are its longest step.
+  in run 036, 29 minutes 41 seconds for commit 221cb98, 34 minutes 14
+  seconds for commit 47f54b1); the routed layout checks are its longest step.
 - Release 1.2's workload measures 2.36 primitives per cycle where release
   1.1's gives 2.40 on the same RTL, since the bench programs the block on
   rclk at 10 ns and counts gclk cycles.
