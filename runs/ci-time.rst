@@ -76,3 +76,37 @@ steps took 8 min 40 s, 5 min 19 s and 4 min 4 s, and the routed layout
 checks beside them took 28 min 10 s instead of about 20 minutes, since all
 of them shared the cores. That is past the aim of 30 minutes, so CI does
 not run the ECO, and ``make signoff`` builds and signs it off.
+
+Landed commits
+--------------
+
+CI ran ``.ci/run`` on a clean checkout of each landed commit below, on a
+machine of its own whose cores and load are not on record; only its wall
+time and result come back. The three commits differ only in the README and
+the tools' notes, so the flow, the checks and their inputs were the same in
+each run.
+
+.. list-table:: CI's wall time on landed commits
+   :header-rows: 1
+
+   * - Commit
+     - Change against the one before
+     - Wall time
+     - Result
+   * - 221cb98
+     - the tools' notes only
+     - 29 min 41 s
+     - pass
+   * - 47f54b1
+     - README only
+     - 34 min 14 s
+     - pass
+   * - a92555d
+     - README only
+     - 42 min 46 s
+     - pass
+
+Equal content took from 29 min 41 s to 42 min 46 s, so a single CI time
+says little about a change to the flow; compare step times from a run on
+the build machine instead, as the tables above do. Only the commit 221cb98
+run met the aim of 30 minutes.

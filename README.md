@@ -118,10 +118,10 @@ arrival for hold in shift (run 029), and repair puts SLVT where gate delay
 binds (Sagamore-PRX specification, 1.5 GHz grade). Synthesis counts the clock tree
 only behind the clock gates (run 028). The grade's stage margins come from
 its own runs (run 031). CI runs only sign-off's lock and design checks of
-the grade; its flow is left out of CI, which already takes about 30 to 35
-minutes, its whole aim, with the release 1.0 flow (34 minutes 39 seconds in
+the grade; its flow is left out of CI, which already takes 30 minutes or
+more, its whole aim, with the release 1.0 flow (34 minutes 39 seconds in
 run 036, 29 minutes 41 seconds for commit 221cb98, 34 minutes 14 seconds
-for commit 47f54b1).
+for commit 47f54b1, 42 minutes 46 seconds for commit a92555d).
 
 ## Release 1.1
 
@@ -277,9 +277,13 @@ Weaknesses found and left as they are:
 - The three sign-offs of `make signoff` side by side needed about 56 GB
   (runs 034 and 036 added 16 GB of swap on the 48 GB machine, and up to
   9 GB of it was in use). Without swap, set `SIGNOFF_PARALLEL=2`.
-- CI takes 30 to 35 minutes against its aim of 30 (34 minutes 39 seconds
+- CI takes 30 to 43 minutes against its aim of 30 (34 minutes 39 seconds
   in run 036, 29 minutes 41 seconds for commit 221cb98, 34 minutes 14
-  seconds for commit 47f54b1); the routed layout checks are its longest step.
+  seconds for commit 47f54b1, 42 minutes 46 seconds for commit a92555d);
+  the routed layout checks are its longest step. The last three commits
+  differ only in the README and the tools' notes, so the spread of 13
+  minutes comes from the machine that runs CI, whose load is not on record (the CI time record in
+  Runs, Landed commits).
 - Release 1.2's workload measures 2.36 primitives per cycle where release
   1.1's gives 2.40 on the same RTL, since the bench programs the block on
   rclk at 10 ns and counts gclk cycles.
