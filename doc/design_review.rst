@@ -174,6 +174,77 @@ for the plan, and the specification and design were changed as shown.
      - ``grst_read`` (a read of ``WINDOW_SIZE`` with ``grst_n`` pulsed while
        its acknowledge crosses).
 
+Findings on the release 1.3 plan
+--------------------------------
+
+Release 1.3 adds ``CREDIT_STATUS`` to the 1.5 GHz grade by a metal-only ECO on
+its spare cells. The review of that plan read the requirements, the plan, the
+RTL and the spare placement, and checked each finding against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - ECO-1
+     - medium
+     - ``credit_ok`` is computed a cycle ahead and leaves out a start in that
+       cycle. At ``RAS_CREDITS`` 8 with credits back two cycles after each
+       beat, the port runs at full rate while outstanding beats plus 2
+       exceed 8 every other cycle, and ``credit_ok`` stays 1. At 2 or 5 it
+       reads 0 in 20 to 76% of the cycles while credits flow. A bit defined
+       by the plan's formula, or as "0 while credits flow", fails a
+       cycle-exact model.
+     - The bit is the inverse of the registered credit check as the RTL
+       makes it. It is a snapshot, reads 1 in normal traffic below 8
+       credits, and a stall is two reads of 1 with the drain pointer
+       unchanged (see Credit status in the interface guide).
+     - ``credit_status`` at ``RAS_CREDITS`` 2, 8 and 63: reads while the
+       withheld ports stand and after they drain, each predicted by the
+       model from the same check. Run 038.
+   * - ECO-2
+     - medium
+     - Releases 1.1 and 1.2 read 0 at 0x01C. A parent with the 1.35 GHz part
+       whose raster 3 has no credit reads 0, which on release 1.3 would mean
+       "waiting for a token", so software blames the sources.
+     - Bit 8 ``PRESENT`` reads 1 on release 1.3.
+     - ``credit_status`` reads 0x100 with every raster drained. It fails on
+       release 1.2's routed netlist. Run 038.
+   * - ECO-3
+     - medium
+     - One spare column of five groups (5 AOI22, 10 NAND2, 10 NOR2, 10 INV)
+       lies in the register block. Eight AOI22 and INV terms need 8 AOI22,
+       and eight NAND2 pairs need 16 NAND2 and the inverse of each old bit,
+       so neither form fits there.
+     - The spares are counted by master, the patch takes gates from the
+       next column west and from the groups on the tap routes, and the
+       assignment is written before routing.
+     - Spare assignment with each spare's master, group, place and farthest
+       pin, in run 038.
+   * - ECO-4
+     - medium
+     - A ``[frozen]`` list of M1, M8, M9, V7 and V8 lets a layout that
+       rewrites M6, M7, V5 and V6 pass. Clock trunks run on M4 to M7, the
+       router moves neighbouring nets, and release 1.2 holds 10.52 ps
+       against the 10 ps goal, so a moved neighbour can break the hold goal
+       with only spare buffers to mend it.
+     - The list holds M1, M6 to M9 and V5 to V8. Only the changed nets are
+       routed, on M2 to M5, and every other net is held as it stands.
+     - Frozen check and hold goal of the release 1.3 sign-off, run 039.
+       The check counts a new VIA12 on a spare's pin as an M1 change, so M1
+       stands as a pending item there, and the M1 mask comparison of run 038
+       stands in.
+   * - ECO-5
+     - low
+     - A setup goal of 0 lets a layout at +5 ps pass, with x1 spare gates
+       in front of ``response`` on the drain pointer and map read paths.
+     - Setup goal of 25 ps, the margin that the plan keeps at SS.
+     - Setup goal of the release 1.3 sign-off, run 039.
+
 Cases that hold
 ---------------
 

@@ -322,6 +322,13 @@ as usual.
      - RO
      - 8
      - Bits 4:0, the interleave-map period in tiles per side.
+   * - 0x01C
+     - ``CREDIT_STATUS``
+     - RO
+     - 0x100
+     - Release 1.3 only (see Credit status). Bits 7:0 ``NO_CREDIT``, bit 8
+       ``PRESENT``. Releases 1.0 to 1.2 do not list this address, so it
+       reads 0 there.
    * - 0x020 + 4r
      - ``DRAIN_PTR{r}``
      - RO
@@ -413,6 +420,55 @@ the map fills ``MAP0`` to ``MAP31``; at P = 8, ``MAP0`` to ``MAP7``; at P = 4,
 writes. They are not configuration registers, so a write to one sets no
 ``ERROR`` bit, also while the block is enabled or busy. The reset value of
 the entry for tile (x, y) is ``(x mod 4) + 4 * (y mod 2)``.
+
+Credit status
+~~~~~~~~~~~~~
+
+Release 1.3 adds ``CREDIT_STATUS``, so that you can tell why a raster port has
+stopped. When the block stops delivering, ``DRAIN_PTR{r}`` shows which raster
+is behind, and ``NO_CREDIT`` shows whether that raster waits for credit from
+its raster engine or for a token from a source.
+
+.. list-table:: ``CREDIT_STATUS`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Reset
+     - Value
+   * - 7:0
+     - ``NO_CREDIT``
+     - 0
+     - Bit r is the inverse of raster r's registered credit check. It is 1
+       when, at the previous ``gclk`` edge, the port's outstanding beats after
+       that edge's credit return, plus 2, exceeded ``RAS_CREDITS``. A
+       primitive that the port started in that same cycle is left out.
+   * - 8
+     - ``PRESENT``
+     - 1
+     - Always 1 on release 1.3.
+   * - 31:9
+     - Reserved
+     - 0
+     - Read 0.
+
+The register is read-only. A write to it is ignored and sets no ``ERROR``
+bit. Like every register, a read returns the value at one ``gclk`` edge
+between the request and the acknowledge.
+
+``NO_CREDIT`` is a snapshot of the check that decides whether the port may
+start its next primitive. It reads 0 after reset and in a drained block. The
+check runs a cycle ahead and leaves out a start in the same cycle, so a port
+can run at full rate while outstanding beats plus 2 exceed ``RAS_CREDITS``
+every other cycle. With ``RAS_CREDITS`` below 8, or with a raster engine that
+returns its credits late, the bit also reads 1 in part of the cycles of
+normal traffic. A single read of 1 therefore means nothing on its own. A
+raster is stalled for credit when two reads some microseconds apart both give
+1 in its bit and ``DRAIN_PTR{r}`` has not changed between them. A raster
+whose drain pointer stands still while its bit reads 0 waits for a token.
+
+Software tells the releases apart by ``PRESENT``. On releases 1.0 to 1.2,
+0x01C is an address that is not listed and reads 0.
 
 Operation
 ---------
