@@ -94,6 +94,7 @@ def main():
     # check each spare: a free one has its outputs open, its inputs tied and its clock connected
     regions = {name.replace(" ", "_"): boxes for name, boxes in floorplan.regions(settings).items()}
     by_kind_region = Counter()
+    free_by_kind_region = Counter()
     free = used = 0
     faults = []
     for name, kind in sorted(spares.items()):
@@ -116,6 +117,7 @@ def main():
             used += 1
             continue
         free += 1
+        free_by_kind_region[(kind, region)] += 1
         for pin, info in pins[master].items():
             if info["direction"] != "INPUT":
                 continue
@@ -139,6 +141,16 @@ def main():
         lines.append(f"{region:{width}s} " + " ".join(f"{count:7d}" for count in counts) + f" {sum(counts):7d}")
     totals = [sum(by_kind_region[(kind, region)] for region in places) for kind in kinds]
     lines.append(f"{'total':{width}s} " + " ".join(f"{count:7d}" for count in totals) + f" {sum(totals):7d}")
+    if used:
+        lines.append("")
+        lines.append("Free spares, their inputs tied")
+        lines.append("")
+        lines.append(f"{'region':{width}s} " + " ".join(f"{kind:>7s}" for kind in kinds) + f" {'total':>7s}")
+        for region in places:
+            counts = [free_by_kind_region[(kind, region)] for kind in kinds]
+            lines.append(f"{region:{width}s} " + " ".join(f"{count:7d}" for count in counts) + f" {sum(counts):7d}")
+        totals = [sum(free_by_kind_region[(kind, region)] for region in places) for kind in kinds]
+        lines.append(f"{'total':{width}s} " + " ".join(f"{count:7d}" for count in totals) + f" {sum(totals):7d}")
     lines.append("")
     lines.append(f"free spares     {free}")
     lines.append(f"used spares     {used}")
