@@ -49,6 +49,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 035    2026-12-21  release    33.5      0.0       10.5                 0          22,252.0
 036    2026-12-21  signoff    33.5      0.0       10.5                 0          22,252.0
 037    2026-12-21  release    33.5      0.0       10.5                 0          22,252.0
+038    2026-12-21  eco        32.5      0.0       10.5                 0          22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -159,6 +160,11 @@ The records are:
   cause of the SS model's miss, a gate with two inputs on one net that
   the router's timer and OpenSTA time differently. Its row repeats run
   036's figures.
+- Run 038, "Release 1.3: the credit status ECO on release 1.2's layout":
+  the patch on the spare cells, the spare assignment, the routing of the
+  changed nets alone, the new paths before and after routing, the M1 mask
+  comparison and pictures of the changed nets. Its row is the router's
+  timing with OpenROAD's extraction, and the DRC count is the router's.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.
