@@ -31,9 +31,8 @@
                  "+test=grst +scan_capture +verilator+rand+reset+1",
                  "+test=rrst +reset_order=grst_first +verilator+rand+reset+2 +verilator+seed+11",
                  "+test=registers", "+test=tokens",
-                 "+test=far_ahead", "+test=credits", "+test=disable",
-                 "+test=read_reset +reset_order=rrst_first +verilator+rand+reset+2 +verilator+seed+12",
-                 "+test=credit_status"]
+                 "+test=far_ahead", "+test=credits +credit_status", "+test=disable",
+                 "+test=read_reset +reset_order=rrst_first +verilator+rand+reset+2 +verilator+seed+12"]
   },
   "spec": "doc/interface.rst",
   "model": "build/1500/eco1/src/tb/prx_model.sv",
