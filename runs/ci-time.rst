@@ -110,3 +110,125 @@ Equal content took from 29 min 41 s to 42 min 46 s, so a single CI time
 says little about a change to the flow; compare step times from a run on
 the build machine instead, as the tables above do. Only the commit 221cb98
 run met the aim of 30 minutes.
+
+The routing check
+-----------------
+
+The CI run of run 036 (commit 253e040, 34 min 39 s, while that run's
+``make signoff`` built its three layouts on another clone) spent
+2 min 21 s up to the floorplan check, 8 min 22 s in ``make final`` and
+23 min 55 s in the routed layout checks, one after another. The function
+checks (12 min 59 s), the early sign-off (13 min 15 s) and the proofs
+(2 min 19 s) ran beside them and ended sooner. Sign-off's report of the
+layout checks gave::
+
+   PASS  slack        45 of 45 items passed, 849 s
+   PASS  routing      6 of 6 items passed, 1430 s
+
+The routing check's folder holds its command lines. After the layout export
+and a DEF of the nets (2 min 15 s), it runs the router's checker over four
+strips of the die at two tile sizes, eight sessions one after another, each
+with four threads::
+
+   openroad -no_splash -no_init -threads 4 -exit .../routing/tile17-1.tcl
+
+The thread count was 4 at ``-j`` 4, 6 and 8 (run 036's sign-offs, this CI
+run and run 037's release bars) and 2 at ``-j 2``, so jobs beyond four do
+not shorten the check. In CI the second strip took 606 s against 70 to
+134 s for the others. It ran while the slack check's six timers, the macros
+check's model build, the early sign-off's last audits and the other clone's
+ECO flow shared the cores.
+
+On 2026-12-21 the check ran again on the routed layout of that CI run, with
+``signoff run signoff/prx.toml -j 4 --only routing`` on four cores of the
+build machine, alone and then beside a second sign-off with
+``--only slack -j 2`` on the same four cores. Each figure below is the
+wall time of one session, from its command line to its log.
+
+.. list-table:: Wall time of the routing check's sessions, in seconds
+   :header-rows: 1
+
+   * - Tile, strip
+     - CI of run 036
+     - Alone
+     - Slack beside, equal priority
+     - Slack beside, ``nice -n 10``
+   * - 17 um, 1
+     - 134
+     - 103
+     - 192
+     - 101
+   * - 17 um, 2
+     - 606
+     - 142
+     - 173
+     - 125
+   * - 17 um, 3
+     - 109
+     - 108
+     - 146
+     - 90
+   * - 17 um, 4
+     - 70
+     - 66
+     - 91
+     - 68
+   * - 21.3 um, 1
+     - 93
+     - 97
+     - 151
+     - 99
+   * - 21.3 um, 2
+     - 110
+     - 118
+     - 180
+     - 122
+   * - 21.3 um, 3
+     - 71
+     - 75
+     - 85
+     - 85
+   * - 21.3 um, 4
+     - 89
+     - 86
+     - 105
+     - 99
+   * - Whole check
+     - 1,430
+     - 890
+     - 1,252
+     - 874
+
+The check passed in each run. One session of strip 2 peaked at 9.9 GB.
+The two timers beside it took 11.9 and 12.3 minutes at equal priority and
+14.4 and 14.8 minutes at the lower one, so the lower priority moves the
+wait to the side that has time to spare.
+
+The routing check is therefore a chain of four-thread sessions whose time
+follows the cores left free beside it, not ``-j``. CI now runs it in a
+sign-off of its own with ``-j 4`` at full priority, and runs the macros,
+grid and slack checks in a second sign-off with six jobs, at
+``nice -n 10`` like the function checks, the early sign-off and the proofs.
+Both sign-offs start when the final stage has written the DEF, rather than
+after the GDS merge that ends ``make final`` (13:11:11 against 13:13:10 in
+run 036's CI), since they read the DEF and the synthesized netlist only, by
+the inputs in their report. CI still runs every check that it ran before,
+on the same DEF and configuration.
+
+On an otherwise idle build machine this should bring CI to about
+24 minutes: 8 min 43 s to the final DEF, then about 15 minutes of routing
+check, with the slack check (849 s in run 036's CI) ending about when it
+does. No whole ``.ci/run`` was run with the change, so that figure is an
+estimate. Not
+measured either are the machine that runs CI for landed commits, whose
+cores and load are not on record, the lower priority's effect on the route
+beside the function checks, and a machine with fewer cores, where the
+slack check at the lower priority could end after the routing check. Of
+the four layout checks only grid was run with the GDS absent (it passed),
+and the run at ``-j 2`` was stopped after its first session had started.
+
+CI also runs release 1.3's testbench now: ``make eco1-1500-src`` applies
+the patches before the other steps, and the function checks end with
+``signoff run signoff/prx_1500_eco1.toml --only lock,design,bench``. It
+runs beside the flow, off the critical path, and its time was not measured
+in CI.
