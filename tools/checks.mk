@@ -21,6 +21,9 @@ CHECKS_MACRO_MODEL := sim/fakeregfile_128x64.sv
 # Inputs from the flow, which any run can point elsewhere
 # The layout checks take the routed DEF once there is one, else the placed DEF.
 CHECKS_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).synth.v
+# The RTL of the four-state run, which a patched copy can replace; the bad
+# case always patches the released RTL
+CHECKS_RTL_FILES ?= $(RTL_FILES)
 CHECKS_SCAN_DEF ?= $(firstword $(wildcard $(PNR_DIR)/prx.final.def $(PNR_DIR)/route.def) $(PNR_DIR)/place.def)
 CHECKS_SCAN_CHAINS ?= $(PNR_DIR)/reports/scan_chains.rpt
 CHECKS_SLVT_DESIGN ?= $(CHECKS_SCAN_DEF)
@@ -40,7 +43,7 @@ fourstate: fourstate-bad fourstate-rtl fourstate-synth fourstate-placed
 
 fourstate-rtl:
 	@mkdir -p $(CHECKS_FOURSTATE)
-	@printf '%s\n' sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv sim/AO22x1_ASAP7_75t_L.sv $(CHECKS_MACRO_MODEL) $(RTL_FILES) tb/fourstate_tb.sv > $(CHECKS_FOURSTATE)/rtl.f
+	@printf '%s\n' sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv sim/AO22x1_ASAP7_75t_L.sv $(CHECKS_MACRO_MODEL) $(CHECKS_RTL_FILES) tb/fourstate_tb.sv > $(CHECKS_FOURSTATE)/rtl.f
 	@echo "fourstate: RTL"
 	set -o pipefail; $(CHECKS_SIM) -f $(CHECKS_FOURSTATE)/rtl.f --top fourstate_tb 2>&1 | tee $(CHECKS_FOURSTATE)/rtl.log
 	@grep -q '^FOURSTATE PASS' $(CHECKS_FOURSTATE)/rtl.log || { echo "fourstate: RTL run gave no pass line"; exit 1; }

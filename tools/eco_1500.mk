@@ -222,7 +222,7 @@ views-check-eco1-1500:
 # sign-off run. The stage tables and scan chains are release 1.2's, and the
 # output check's bad case is the release 1.0 layout.
 checks-eco1-1500: eco1-1500-src
-	$(MAKE) checks $(GRADE_VARS) RTL_FILES="$(addprefix $(ECO13_SRC)/,$(RTL_FILES))" CHECKS_DIR=$(BUILD)/checks-eco1-1500 \
+	$(MAKE) checks $(GRADE_VARS) CHECKS_RTL_FILES="$(addprefix $(ECO13_SRC)/,$(RTL_FILES))" CHECKS_DIR=$(BUILD)/checks-eco1-1500 \
 	  CHECKS_LIST="$(CHECKS_LIST) output-drivers spares" CHECKS_SYNTH_NETLIST=$(ECO13_DIR)/synth/prx.synth.v \
 	  CHECKS_SCAN_DEF=$(ECO13_PNR)/prx.final.def CHECKS_ROUTED_DEF=$(ECO13_PNR)/prx.final.def \
 	  CHECKS_SLVT_DESIGN=$(ECO13_PNR)/prx.final.def CHECKS_SIGNOFF_DIR=$(BUILD)/signoff/prx_1500_eco1 \
