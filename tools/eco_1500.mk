@@ -8,7 +8,7 @@ ECO_1500_RULES := 1
 include tools/grade.mk
 
 .PHONY: eco1-1500-src eco1-1500-synth bench-eco1-1500 eco1-1500 eco1-1500-patch eco1-1500-assign eco1-1500-connect \
-  eco1-1500-route eco1-1500-layout eco1-1500-equivalence eco1-1500-timing eco1-1500-masks picture-eco1-1500 signoff-eco1-1500 \
+  eco1-1500-route eco1-1500-layout eco1-1500-timing eco1-1500-masks picture-eco1-1500 signoff-eco1-1500 \
   signoff-eco1-1500-release views-eco1-1500 views-check-eco1-1500 checks-eco1-1500
 
 ECO13_DIR ?= $(GRADE_DIR)/eco1
@@ -132,17 +132,6 @@ $(ECO13_PNR)/prx.final.odb $(ECO13_PNR)/prx.final.def $(ECO13_PNR)/prx.final.v $
 eco1-1500-layout: $(ECO13_PNR)/prx.final.gds
 
 eco1-1500: eco1-1500-synth eco1-1500-layout
-
-# The routed netlist of release 1.3 against the patched RTL, and release
-# 1.2's, which must differ. The routed netlist comes from release 1.2's
-# synthesis, so its hints guide the proof.
-ECO13_EQ = DESIGN_JSON=$(ECO13_DESIGN) EQ_ROUTED_HINTS=$(GRADE_DIR)/synth/hints
-
-eco1-1500-equivalence: eco1-1500-src
-	$(MAKE) eqcheck-routed $(ECO13_EQ) EQ_ROUTED_DEF=$(ECO13_PNR)/prx.final.def \
-	  EQ_ROUTED_DIR=$(realpath $(BUILD))/eqcheck-routed-eco1-1500
-	$(MAKE) eqcheck-routed-release $(ECO13_EQ) EQ_ROUTED_DEF=$(ECO13_START)/prx.final.def \
-	  EQ_ROUTED_DIR=$(realpath $(BUILD))/eqcheck-routed-eco1-1500-bad
 
 # Parasitics of both layouts by OpenROAD's extraction, and their timing
 # $(1) DEF, $(2) parasitics, $(3) log

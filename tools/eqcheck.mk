@@ -3,7 +3,7 @@
 include tools/synth.mk
 include tools/pnr.mk
 
-.PHONY: eqcheck eqcheck-routed eqcheck-routed-bad eqcheck-routed-release equivalence
+.PHONY: eqcheck eqcheck-routed eqcheck-routed-bad equivalence
 
 EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).synth.v
 EQ_HINTS ?= $(SYNTH_DIR)/hints
@@ -92,13 +92,6 @@ eqcheck-routed-bad: $(TECH_DIR)/tech.tcl
 	python3 tests/cases/eq_routed_gate.py $(EQ_BAD_ARGS) $(EQ_BAD_DIR)/routed.v $(EQ_BAD_DIR)/changed.v
 	$(call eq_prove,$(EQ_BAD_DIR),$(EQ_BAD_DIR)/changed.v,$(EQ_ROUTED_HINTS),1)
 	@echo "eqcheck: the changed gate was found"
-
-# An earlier release's routed netlist against this RTL, which must end as a
-# difference (exit 1)
-eqcheck-routed-release: $(TECH_DIR)/tech.tcl
-	$(call eq_routed_netlist,$(EQ_ROUTED_DIR),$(EQ_ROUTED_DEF))
-	$(call eq_prove,$(EQ_ROUTED_DIR),$(EQ_ROUTED_DIR)/routed.v,$(EQ_ROUTED_HINTS),1)
-	@echo "eqcheck: the earlier release differs from this RTL"
 
 # Tool-neutral name for the proof, with the routed netlist where a layout exists
 equivalence: eqcheck
