@@ -7,7 +7,7 @@ ECO_1500_RULES := 1
 
 include tools/grade.mk
 
-.PHONY: eco1-1500-src eco1-1500-synth bench-eco1-1500 eco1-1500 eco1-1500-patch eco1-1500-assign eco1-1500-connect \
+.PHONY: eco1-1500-src eco1-1500-synth bench-eco1-1500 eco1-1500-mutants eco1-1500 eco1-1500-patch eco1-1500-assign eco1-1500-connect \
   eco1-1500-route eco1-1500-layout eco1-1500-timing eco1-1500-masks picture-eco1-1500 signoff-eco1-1500 \
   signoff-eco1-1500-release views-eco1-1500 views-check-eco1-1500 checks-eco1-1500
 
@@ -41,6 +41,16 @@ eco1-1500-synth: eco1-1500-src
 # The patched testbench on the patched RTL
 bench-eco1-1500: eco1-1500-src
 	$(MAKE) bench BENCH_DESIGN=$(ECO13_DESIGN) BENCH_DIR=$(ECO13_DIR)/bench
+
+# Mutants of the new logic, which the patched testbench must each fail. The
+# sign-off's own draw of mutants may miss the few new lines.
+eco1-1500-mutants: eco1-1500-src
+	@mkdir -p $(ECO13_DIR)/mutants
+	@printf '%s\n' $(wildcard sim/*.sv) $(RTL_FILES) tb/prx_model.sv tb/prx_tb.sv > $(ECO13_DIR)/mutants/files.txt
+	python3 scripts/mutate_run.py --source $(ECO13_SRC) --mutants tests/cases/eco1_1500_mutants.tsv \
+	  --files $(ECO13_DIR)/mutants/files.txt --simulator "poppy sim --seed 1 --threads 2 --top prx_tb" \
+	  --plusargs "+test=credits +credit_status +period_ns=0.667" --work $(ECO13_DIR)/mutants/work \
+	  2>&1 | tee $(ECO13_DIR)/mutants/mutants.log
 
 # Layout of the ECO
 ECO13_START = $(GRADE_DIR)/pnr
