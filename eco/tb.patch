@@ -245,7 +245,7 @@
      if (verbose) note($sformatf("%s %03h %08h", write ? "write" : "read ", addr, write ? wdata : rdata));
      if (write && rdata !== 32'h0) fail($sformatf("reg_rdata is %08h at the acknowledge of a write to %03h", rdata, addr));
      if ($isunknown(rdata)) fail($sformatf("reg_rdata is unknown at the acknowledge of a read of %03h", addr));
-@@ -747,11 +763,39 @@
+@@ -747,11 +763,48 @@
      logic [31:0] care;
      logic [31:0] expected;
      reg_read(addr, data);
@@ -262,14 +262,23 @@
 +  // access. The bits that the model can judge must match; with
 +  // +credit_exact the whole value must be one that the model gives at an
 +  // edge of the access, also in traffic.
++  // Where the model holds one value from CREDIT_QUIET edges before the
++  // access to as many after it, the read must give that value, also in
++  // traffic. This catches a check that flickers while ports stream at a
++  // count that never runs short (RAS_CREDITS 63 with prompt credits).
 +  task automatic check_credit_status(logic [11:0] addr, logic [31:0] data, output logic [31:0] care);
 +    logic [31:0] expected;
++    word_q_t     steady;
 +    string why;
 +    while (cycle <= reg_ack_cycle + CREDIT_QUIET) @(posedge gclk);
 +    why = model.credit_status_expect(reg_req_cycle, reg_ack_cycle, expected, care);
 +    if (why != "") fail({"bench error: ", why});
 +    if (((data ^ expected) & care) !== 32'h0)
 +      fail($sformatf("register %03h reads %08h, expected %08h (bits %08h checked)", addr, data, expected, care));
++    steady = model.credit_status_span(reg_req_cycle - CREDIT_QUIET, reg_ack_cycle + CREDIT_QUIET);
++    if (steady.size() == 1 && data !== steady[0])
++      fail($sformatf("register %03h reads %08h, expected %08h held from gclk cycle %0d to %0d",
++                     addr, data, steady[0], reg_req_cycle - CREDIT_QUIET, reg_ack_cycle + CREDIT_QUIET));
 +    if (credit_exact) begin
 +      word_q_t allowed = model.credit_status_span(reg_req_cycle, reg_ack_cycle);
 +      string list = "";
@@ -285,7 +294,7 @@
    // Write a register and apply it to the model; idle is what the bench knows of STATUS.IDLE
    task automatic write_reg(logic [11:0] addr, logic [31:0] data, bit idle = 0);
      logic [31:0] rdata;
-@@ -786,6 +830,7 @@
+@@ -786,6 +839,7 @@
      check_reg(A_RAS_CREDITS);
      check_reg(A_ERROR);
      check_reg(A_MAP_PERIOD);
@@ -293,7 +302,7 @@
      for (int r = 0; r < RASTERS; r++) check_reg(A_DRAIN_PTR + 12'(4 * r));
      if (with_map) begin
        for (int w = 0; w < int'(model.map_words()); w++) check_reg(A_MAP + 12'(4 * w));
-@@ -862,6 +907,7 @@
+@@ -862,6 +916,7 @@
  
    task automatic rrst_assert();
      rrst_hit = 1;
@@ -301,7 +310,7 @@
      rrst_n = 1'b0;
      #0.05;
      if (reg_ack !== 1'b0) fail("reg_ack did not fall at once with rrst_n");
-@@ -2106,6 +2152,166 @@
+@@ -2106,6 +2161,166 @@
      wait_drained("traffic after resets");
    endtask
  
@@ -468,7 +477,7 @@
    // run
  
    task automatic finish_run();
-@@ -2123,6 +2329,7 @@
+@@ -2123,6 +2338,7 @@
      if ($value$plusargs("seed=%d", seed)) rng_state = rng_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
      void'($value$plusargs("watchdog_ns=%d", limit_ns));
      verbose = $test$plusargs("verbose");
@@ -476,7 +485,7 @@
      void'($value$plusargs("fault=%s", fault));
      void'($value$plusargs("reset_order=%s", reset_order));
      void'($value$plusargs("credit_edge=%d", credit_edge));
-@@ -2146,9 +2353,15 @@
+@@ -2146,9 +2362,15 @@
        "registers":  test_registers();
        "tokens":     test_tokens();
        "far_ahead":  test_far_ahead();
