@@ -219,11 +219,14 @@ views-check-eco1-1500:
 
 # The project's checks on release 1.3, with the patched RTL, against its
 # sign-off run. The stage tables and scan chains are release 1.2's, and the
-# output check's bad case is the release 1.0 layout.
+# output check's bad case is the release 1.0 layout. The ECO routes without
+# global routes, so the RC fit estimates from release 1.2's, which release
+# 1.3 keeps for every net but the changed ones.
 checks-eco1-1500: eco1-1500-src
 	$(MAKE) checks $(GRADE_VARS) CHECKS_RTL_FILES="$(addprefix $(ECO13_SRC)/,$(RTL_FILES))" CHECKS_DIR=$(BUILD)/checks-eco1-1500 \
 	  CHECKS_LIST="$(CHECKS_LIST) output-drivers spares" CHECKS_SYNTH_NETLIST=$(ECO13_DIR)/synth/prx.synth.v \
 	  CHECKS_SCAN_DEF=$(ECO13_PNR)/prx.final.def CHECKS_ROUTED_DEF=$(ECO13_PNR)/prx.final.def \
+	  CHECKS_ROUTED_ODB=$(ECO13_START)/prx.final.odb CHECKS_RC_SOURCE="release 1.3, with release 1.2's global routes" \
 	  CHECKS_SLVT_DESIGN=$(ECO13_PNR)/prx.final.def CHECKS_SIGNOFF_DIR=$(BUILD)/signoff/prx_1500_eco1 \
 	  CHECKS_SIGNOFF_CONFIG=signoff/prx_1500_eco1.toml OUTPUTS_DEF=$(ECO13_PNR)/prx.final.def \
 	  OUTPUTS_SPEF=$(ECO13_DIR)/views/prx_SS.spef OUTPUTS_SDC=constraints/prx_1500_func.sdc \
