@@ -205,7 +205,7 @@ RTL and the spare placement, and checked each finding against the RTL.
        unchanged (see Credit status in the interface guide).
      - ``credit_status`` at ``RAS_CREDITS`` 2, 8 and 63: reads while the
        withheld ports stand and after they drain, each predicted by the
-       model from the same check. Run 038.
+       model from the same check. Run 039.
    * - ECO-2
      - medium
      - Releases 1.1 and 1.2 read 0 at 0x01C. A parent with the 1.35 GHz part
@@ -213,7 +213,7 @@ RTL and the spare placement, and checked each finding against the RTL.
        "waiting for a token", so software blames the sources.
      - Bit 8 ``PRESENT`` reads 1 on release 1.3.
      - ``credit_status`` reads 0x100 with every raster drained. It fails on
-       release 1.2's routed netlist. Run 038.
+       release 1.2's routed netlist. Run 039.
    * - ECO-3
      - medium
      - One spare column of five groups (5 AOI22, 10 NAND2, 10 NOR2, 10 INV)

@@ -159,8 +159,7 @@ To make a fix:
    project's don't-use list maps onto them.
 2. For each cell of the fix, take the nearest free spare of its kind to the
    pins that it must meet.
-3. Open the final database in the router and start an incremental global
-   route.
+3. Open the final database in the router.
 4. Clear dont_touch on each spare that you use, since the pins of a
    dont_touch cell cannot be disconnected.
 5. Take off the tie net only the inputs that the fix uses. The others stay
@@ -169,8 +168,13 @@ To make a fix:
 6. Connect the freed inputs and the output to the nets of the fix, and move
    the loads that the fix takes over. A spare flop is clocked already, so
    you connect only ``D`` and ``QN``.
-7. Remove the wires of every net that you changed, end the incremental
-   global route and route in detail.
+7. Remove the wires of every net that lost a pin, and route the changed
+   nets alone, with every other net held. The router moves neighbouring
+   wires to make way, on any layer, so a plain incremental route changes
+   the masks of layers that the fix does not need. Release 1.3 does this in
+   a scratch session in which every other net is special wiring, and
+   splices the routed nets back (``flow/eco_credit_route.tcl`` and
+   ``flow/eco_splice.py``).
 
 Do not run detailed placement, repair or filler placement on the patched
 database, since each moves, resizes or adds cells. Then compare the DEF's
@@ -183,6 +187,128 @@ A spare gate has x1 drive, so keep the nets that it drives short, or split
 them with a spare buffer. A spare flop takes the clock latency of its
 ``gclk`` leaf, so check hold on its inputs. The spare flops are on no scan
 chain, and there is no spare flop on ``rclk``.
+
+Release 1.3, credit status
+--------------------------
+
+Release 1.3 is release 1.2 with one read-only register added,
+``CREDIT_STATUS`` at 0x01C (see *Sagamore-PRX interface*, Credit status),
+made in metal and vias alone on release 1.2's layout with 42 of its spare
+cells (run 038). For software, ``PRESENT`` (bit 8) reads 1 only on release
+1.3, and ``NO_CREDIT`` (bits 7:0) tells a raster that waits for credit from
+one that waits for a token. Releases 1.0 to 1.2 read 0 there.
+
+For the parent nothing changes at the pins, in the outline or in the
+floorplan. Every cell of release 1.2, fill and spares included, keeps its
+master, place and orientation, so the base layers are release 1.2's, and
+the M1 mask is release 1.2's too. Only the wires and vias of M2 to M5 and
+V1 to V4 change, on 89 nets. Sign-off's frozen check holds the base layers,
+ports, pins, pin order, outline and the layers M6 to M9 and V5 to V8 to
+release 1.2's DEF (run 039). It counts each new VIA12 on a spare's pin as
+an M1 change, so the M1 mask was compared by XOR of the two GDS instead,
+which is empty (run 038). Take release 1.3's views: its timing at the
+boundary is release 1.2's, since no port path goes through the patch, but
+its netlist and parasitics differ.
+
+.. list-table:: Release 1.2 and 1.3 (sign-off at SS for setup, FF for hold)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (run 034)
+     - Release 1.3 (run 039)
+   * - Setup inside the block
+     - +33.5 ps
+     - +34.3 ps
+   * - Hold inside the block, both modes
+     - +10.5 ps
+     - +10.5 ps
+   * - gclk insertion delay at the registers, SS mean
+     - 261.3 ps
+     - 261.5 ps
+   * - Static IR drop, VDD and VSS
+     - 2.27% and 2.29%
+     - 2.27% and 2.29%
+   * - Power on the workload, TT
+     - 153.4 mW
+     - 153.4 mW
+
+The views of release 1.3 read back as release 1.2's did (run 039). Layout
+and slack pass, within 2.7 ps of sign-off. The FF model passes, and the SS
+model misses at ``src0_valid`` by the same 7.9 ps as release 1.2's (see
+Reading the views back).
+
+.. list-table:: Spares left after release 1.3, by kind and region (``scripts/spares_report.py``)
+   :header-rows: 1
+
+   * - Region
+     - AOI22
+     - BUF
+     - DFFHQN
+     - INV
+     - NAND2
+     - NOR2
+     - OAI22
+     - XOR2
+   * - Source strip
+     - 24
+     - 24
+     - 24
+     - 48
+     - 48
+     - 48
+     - 24
+     - 24
+   * - Ownership block
+     - 12
+     - 12
+     - 12
+     - 19
+     - 17
+     - 22
+     - 12
+     - 12
+   * - Hub
+     - 6
+     - 6
+     - 6
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+   * - Register block
+     - 4
+     - 3
+     - 5
+     - 5
+     - 2
+     - 7
+     - 5
+     - 5
+   * - ROB bands 0 to 7
+     - 28
+     - 19
+     - 28
+     - 56
+     - 56
+     - 56
+     - 28
+     - 28
+   * - Total
+     - 74
+     - 64
+     - 75
+     - 140
+     - 135
+     - 145
+     - 75
+     - 75
+
+The register block now has only 2 free NAND2 and 5 free INV, so a next fix
+there takes gates from the ownership block's column to the west, as release
+1.3 did, or uses the NOR2, AOI22 and OAI22 that are left. Build release 1.3
+with ``make eco1-1500`` and its views with ``make views-eco1-1500``, into
+``build/1500/eco1``.
 
 Views
 -----
