@@ -50,6 +50,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 036    2026-12-21  signoff    33.5      0.0       10.5                 0          22,252.0
 037    2026-12-21  release    33.5      0.0       10.5                 0          22,252.0
 038    2026-12-21  eco        32.5      0.0       10.5                 0          22,252.0
+039    2026-12-21  signoff    34.3      0.0       10.5                 0          22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -165,6 +166,11 @@ The records are:
   changed nets alone, the new paths before and after routing, the M1 mask
   comparison and pictures of the changed nets. Its row is the router's
   timing with OpenROAD's extraction, and the DRC count is the router's.
+- Run 039, "Release 1.3: sign-off, testbench and hand-off": the whole
+  sign-off of ``signoff/prx_1500_eco1.toml`` (SIGNOFF FAIL on the record
+  check, with the frozen check's M1 item open), the recorded figures, the
+  directed test on the RTL and on both routed netlists, the mutants of the
+  new logic, the project's checks and the views read back.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

@@ -9,7 +9,8 @@ windows on 24 register-file macros. It is one flat level, `prx`, on ASAP7,
 at 741 ps (1.35 GHz) at the slow corner, in an L-shaped outline whose
 north-east quadrant is left to the front end's primitive distributor. A
 second speed grade, release 1.2, closes the same RTL at 667 ps (1.5 GHz) in
-the same outline and pins.
+the same outline and pins, and release 1.3 adds a credit status register to
+that grade by a metal-only ECO on its spare cells.
 
 ![prx floorplan: L outline, notch, the 24 macros in the raster slices, and the pins by side](runs/prx_overview.png)
 
@@ -18,9 +19,22 @@ on the west edge, raster pins on the south edge, the register port, clocks
 and resets on the notch's east-facing edge, and the test pins on the north
 edge of the west arm. The routed layouts are in `runs/prx_1500_routed.png`
 (release 1.2), `runs/prx_eco1_routed.png` (release 1.1) and
-`runs/prx_routed.png` (release 1.0), drawn by `flow/picture.tcl`.
+`runs/prx_routed.png` (release 1.0), drawn by `flow/picture.tcl`, and
+release 1.3's changed nets are in `runs/prx_1500_eco1_routed.png`, drawn
+by `flow/eco_picture.tcl`.
 
 ## Status
+
+Release 1.3 is built and its whole sign-off has run (run 039), but it is
+not signed off. That run gave SIGNOFF FAIL with 28 checks passed. The
+record check failed because `runs/signoff.csv` had no row for the new
+configuration yet, since the run was made without `--record`. A `--record`
+run of the checks that give those figures followed, and no whole run after
+it. The frozen check's M1 item also stays open: the check counts
+each new VIA12 on a spare cell's pin as an M1 change, while the M1 mask
+itself is unchanged. The release bars were not run, because they cannot
+pass with that item open. `make signoff` now builds and signs off all four
+configurations, but it has not yet been run as one call from a clean clone.
 
 Release 1.2 adds a 1.5 GHz grade of the same design (gclk at 667 ps),
 drop-in for release 1.1. `make signoff` from a clean checkout builds and
@@ -60,6 +74,67 @@ releases 1.1 and 1.2.
 
 Sign-off is the installed command `signoff`, which the project needs and
 does not contain. Only its SIGNOFF PASS counts as signed off by sign-off.
+
+## Release 1.3, credit status
+
+Release 1.3 is release 1.2 with one read-only register added,
+`CREDIT_STATUS` at 0x01C (Sagamore-PRX interface, Credit status), made
+in metal and vias alone on release 1.2's routed layout with 42 of its
+spare cells: 31 patch gates and 11 tap buffers (run 038). `make
+eco1-1500` builds it into `build/1500/eco1`. The RTL and testbench
+changes are patches in `eco/` that make applies to a copy, so releases 1.0
+to 1.2 build as before; `designs/prx_1500_eco1.json` names the copy, and
+`signoff/prx_1500_eco1.toml` signs it off under the grade's limits with a
+[frozen] table against release 1.2's DEF and goals of 10 ps hold and 25 ps
+setup. Release 1.3 is judged by the patched testbench. The released
+testbench reads 0x01C after reset and expects 0, so it fails on release
+1.3 by design, and it keeps judging releases 1.0 to 1.2.
+
+<img src="runs/prx_1500_eco1_routed.png" width="320" alt="release 1.3, changed nets"> <img src="runs/prx_1500_eco1_release_nets.png" width="320" alt="release 1.2, the same nets">
+
+Release 1.3 with only the changed nets drawn (left), and release 1.2 with
+the same nets as they were (right).
+
+| Item | Value |
+|---|---|
+| Version | 1.3 |
+| Commit | 2a5b44d, the content that run 039 signed off; commit 9fdd091 later strengthens the testbench, which passes on the RTL and both netlists again |
+| Layout | DEF MD5 `fdf5f2dc059c`; every cell of release 1.2 in place with its master, 42 spares connected, 89 nets routed again or extended on M2 to M5 |
+| Masks that change | M2 to M5 and V1 to V4; base layers, M1 and M6 to M9 are release 1.2's (frozen check, run 039; M1 by GDS XOR, run 038) |
+| Spares | 42 used (15 NAND2, 5 NOR2, 10 INV, 1 AOI22, 11 BUFx2); 783 left, 36 of them in the register block (Sagamore-PRX integration, Release 1.3) |
+| Sign-off | run 039, 2026-12-21: SIGNOFF FAIL prx_1500_eco1, 28 checks passed; failed: record (no row yet in `runs/signoff.csv`); open: frozen (M1, a 'tool:' row) |
+| Release bars | not run: with the open M1 item the release run cannot pass |
+| Open | the frozen check's M1 item (a 'tool:' row), the RC fit target, 51.7% against 95% (own row), and the timing model read-back at `src0_valid` as for release 1.2 (own row) |
+| Hand-off views | `make views-eco1-1500`; read back against run 039: layout and slack pass (within 2.7 ps of sign-off), and the SS model misses at `src0_valid` by 7.9 ps, as release 1.2's does |
+
+The figures come from run 039 unless the row names another run.
+
+| Target | Specification or goal | Measured | Run |
+|---|---|---|---|
+| Setup, func, SS | 667 ps, 25 ps kept (ECO goal) | +34.3 ps; through the patch +33.7 ps by the router's timing | 039; 038 |
+| Hold, every mode and corner | 10 ps at FF in both modes (ECO goal) | +10.5 ps (FF, func and shift) | 039 |
+| Setup, shift, SS | 10 ns | +4,525.3 ps | 039 |
+| Frozen against release 1.2 | base layers, ports, pins, pin order, outline, M1, M6 to M9, V5 to V8 | unchanged; M1 counted as 83 VIA12 changes by the check, and unchanged by XOR of the GDS (own check) | 039; 038 |
+| Cells | none added, removed, resized or moved | 0, 0, 0 and 0; 89 nets routed again or extended | 039 |
+| `CREDIT_STATUS` | reads as the interface guide gives it | the directed test passes on the patched RTL and on the routed netlist, and fails on release 1.2's | 039 |
+| Mutants of the new logic | each caught | 8 of 8 | own run, 039 |
+| Equivalence with the resynthesized patched RTL | proved | proved | 039 |
+| Slew and capacitance | 320 ps, 23.04 fF | 278.4 ps, 14.4 fF | 039 |
+| Throughput | 2.2 primitives per cycle or more | 2.36 | testbench `workload`, 039 |
+| Static IR drop, 1.67 mW per macro | 3% per rail or less | VDD 2.27%, VSS 2.29% | 039 |
+| DRC and LVS | clean | pass; 0 router violations | 039 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; 29 of 30 (one equivalent) and 18 of 20 | 039 |
+| Global-route C within 10% of extracted, nets over 20 um | 95% | 51.7% (**not met**) | own check, 039 |
+| Power on the workload at 667 ps, TT | (none) | 153.4 mW, of which 115.8 mW in the macros, an estimate | 039 |
+
+The patch joins each read data bit ahead of the response register's load,
+copies the word 7 decode three times so that no x1 spare drives more than
+three pins, and takes each tap out of its credit flop through a spare
+buffer beside it (run 038). Only the changed nets were routed, on M2 to M5,
+with every other net held as special wiring, because the router otherwise
+moves neighbouring wires on every layer. Bit 7 joins at the register's data
+pin instead, since its read data net has wire on M6.
+
 
 ## Release 1.2, the 1.5 GHz grade
 
@@ -218,7 +293,7 @@ let make create the folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: sign-off's function checks (lock, design, bench, mutants, coverage), and the lock and design checks of release 1.2, beside the flow through routing and GDS, the floorplan check, sign-off's early check on the placed design, the equivalence proofs, and sign-off's macros, grid, routing and slack checks on the release 1.0 layout. It does not run the release 1.1 ECO, which took it from 29 to 38 minutes (the CI time record in Runs), nor the flow of release 1.2, which would add about 15 minutes of layout and 20 of layout checks; `make signoff` runs both |
+| `make ci` | The test command: sign-off's function checks (lock, design, bench, mutants, coverage), the lock and design checks of release 1.2 and the lock, design and bench checks of release 1.3, beside the flow through routing and GDS, the floorplan check, sign-off's early check on the placed design, the equivalence proofs, and sign-off's macros, grid, routing and slack checks on the release 1.0 layout. It does not run the release 1.1 ECO, which took it from 29 to 38 minutes (the CI time record in Runs), nor the flow of release 1.2, which would add about 15 minutes of layout and 20 of layout checks; `make signoff` runs both |
 | `make synth` | Netlist and cell count in `build/synth/` |
 | `make place` | Floorplan and placement in `build/pnr/`, with a database after each stage |
 | `make final` | Clock tree, routing, the flow's own repair on the routes, final DEF, database and GDS of release 1.0 |
@@ -230,10 +305,15 @@ let make create the folder.
 | `make final-1500` | Release 1.2, the 1.5 GHz grade, from synthesis to GDS in `build/1500/`; `synth-1500`, `place-1500` and the other stage targets stop earlier |
 | `make views-1500` | The hand-off views of release 1.2 in `build/1500/views/`; `make views-check-1500` reads them back |
 | `make checks-1500` | The project's own checks, the output driver check and the spares check on the release 1.2 layout |
-| `make signoff` | All three configurations from a clean checkout: the three layouts, their pictures and views one after another, the three whole sign-offs side by side, the project's own checks of each, then a summary of the six results (189 minutes in run 034, 194 in run 036); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time, and `SIGNOFF_RECORD_1500=--record` records release 1.2 alone. `make signoff-1.0`, `signoff-1.1` and `signoff-1.2` run one configuration |
+| `make eco1-1500` | Release 1.3: the patched copy in `build/1500/eco1/src`, the reference synthesis, the patch on the spare masters, the spare assignment, the connections, the routing of the changed nets and the layout with its GDS, one database a stage, in `build/1500/eco1/`. `make eco1-1500-timing`, `eco1-1500-masks`, `picture-eco1-1500` and `eco1-1500-mutants` time it, compare its M1 mask, draw it and run the mutants of its new logic |
+| `make bench-eco1-1500` | The patched testbench on the patched RTL; `make bench-netlist BENCH_DESIGN=designs/prx_1500_eco1.json BENCH_NETLIST=...` runs it on a netlist |
+| `make views-eco1-1500` | The hand-off views of release 1.3 in `build/1500/eco1/views/`; `make views-check-eco1-1500` reads them back |
+| `make checks-eco1-1500` | The project's own checks, the output driver check and the spares check on release 1.3 |
+| `make signoff` | All four configurations from a clean checkout: the four layouts, their pictures and views one after another, the whole sign-offs side by side (three at a time), the project's own checks of each, then a summary of the eight results, where only SIGNOFF PASS counts as a pass (189 minutes for three configurations in run 034, 194 in run 036; not yet run with four). `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time, and `SIGNOFF_RECORD_1500=--record` records release 1.2 alone. `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` and `signoff-1.3` run one configuration |
 | `make signoff-1500-release` | The release bars of release 1.2 |
 | `make signoff-release` | The release bars of release 1.0 |
 | `make signoff-eco1-release` | The release bars of release 1.1 |
+| `make signoff-eco1-1500-release` | The release bars of release 1.3 |
 | `make bench` | The testbench runs in Verilator |
 | `make model` | The protocol models (outside CI) |
 
@@ -242,8 +322,20 @@ described in the layout flow document (Sagamore-PRX layout flow).
 
 ## Open items
 
+- Frozen M1 of release 1.3 (sign-off item, `tb/pending`, reason beginning
+  'tool:'): sign-off's frozen check compares via instances and counts each
+  new VIA12 on a cell's M1 pin as an M1 change (83 in run 039). Every
+  connection to an ASAP7 pin needs a VIA12, and its M1 enclosure lies
+  inside the pin, so no ECO that connects a spare can pass that item. The
+  project's own check stands in: `make eco1-1500-masks` takes the XOR of
+  M1 between the GDS of releases 1.2 and 1.3, which is empty, and fails on
+  release 1.1's GDS against release 1.2's (run 038). M6 to M9 and V5 to V8
+  pass sign-off's check. With this item open, release 1.3 gets SIGNOFF OPEN
+  at best, and its release bars cannot pass.
+
 - RC fit (own check, `tb/pending`): 53.3% of the nets over 20 um on
-  the release 1.1 layout (51.4% on release 1.0, 51.6% on release 1.2) are
+  the release 1.1 layout (51.4% on release 1.0, 51.6% on release 1.2,
+  51.7% on release 1.3 with release 1.2's global routes) are
   within 10% of extraction against 95%. Runs 017 and 018 show what limits it: the
   router's estimate reads about 8% over sign-off's extraction at the
   median, and per-layer values cannot follow the coupling in the macro pin
@@ -267,6 +359,29 @@ described in the layout flow document (Sagamore-PRX layout flow).
 
 Weaknesses found and left as they are:
 
+- Release 1.3's whole sign-off (run 039) ran without `--record`, so its
+  record check failed for want of a row. A `--record` run of the checks
+  that give the recorded figures followed (run 039, Recorded figures), but
+  no whole run, so release 1.3 has no sign-off run that is free of that
+  error. Its release bars and `make signoff` with four configurations were
+  not run.
+- The patched bench judges `NO_CREDIT` in traffic only where the model
+  holds one value around the read. Its mode `+credit_exact`, which demands
+  every read in traffic, fails on the patched RTL at `RAS_CREDITS` 2, so
+  the model's credit check is not cycle-exact while ports stream (run 039).
+- eqcheck did not decide release 1.3's routed netlist against the patched
+  RTL (exit 2 after 957 s, and after 2,475 s from reset, with nine compare
+  points of the response register open), so the project has no proof of
+  its own there. Sign-off's equivalence check proves it (run 039).
+- Synthesis of the patch takes its arrivals from `eco/prx_credit_patch.sdc`,
+  where the word 7 decode is given 480 ps against its 263 ps so that the
+  decode lands next to the outputs. That figure steers the structure and is
+  no timing of the block (run 038).
+- The project's `make bench` target for the patched bench, Verilator with
+  two compile jobs, had not finished its C++ compile after 100 minutes,
+  while sign-off's own Verilator build of the same bench took minutes
+  (run 039). Whether the released bench builds as slowly there was not
+  measured.
 - Release 1.2 holds 10.5 ps at FF against its 10 ps goal (run 034). The
   routed ECO aims at 11.5 ps by the router's extraction, and sign-off's
   extraction reads about 1 ps less.
