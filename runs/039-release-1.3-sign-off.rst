@@ -203,10 +203,19 @@ Recorded figures
 ----------------
 
 ``signoff run signoff/prx_1500_eco1.toml -j 6 --record --only
-bench,size,placement,routing,power,slack,exceptions`` started at 00:31
-on 2026-12-22 on run 039's layout and inputs, with the bench of run 039. By 01:15 it had
-passed bench (16 of 16), size, placement, slack (45 of 45, the same
-figures as run 039), routing and power. The exceptions check walks every
-port in each mode and corner and took 80 minutes in the whole run, and the
-run writes ``runs/signoff.csv`` only at its end, so no row for
-``prx_1500_eco1`` had been recorded when this record was written.
+bench,size,placement,routing,power,slack,exceptions`` ran from 00:31 to
+01:58 on 2026-12-22 on run 039's layout and inputs, with the bench of run
+039. Its seven checks passed, with the same figures as run 039, and it
+wrote 16 figures for ``prx_1500_eco1`` into ``runs/signoff.csv``::
+
+  PASS  placement    4 of 4      PASS  routing      6 of 6
+  PASS  size         2 of 2      PASS  power        4 of 4
+  PASS  bench       16 of 16     PASS  exceptions   3 of 3
+  PASS  slack       45 of 45
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The rows hold setup +34.3 ps, hold +10.5 ps, 2.36 primitives per cycle,
+153.4 mW, 70,525 synthesized cells, 945,922 um of wire and 12 exceptions
+covering 9,446 endpoints. The exceptions check took 69 minutes of the run,
+in its audit of every port. No whole run followed, so the record check has
+not yet compared release 1.3 against these rows.

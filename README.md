@@ -29,8 +29,8 @@ Release 1.3 is built and its whole sign-off has run (run 039), but it is
 not signed off. That run gave SIGNOFF FAIL with 28 checks passed. The
 record check failed because `runs/signoff.csv` had no row for the new
 configuration yet, since the run was made without `--record`. A `--record`
-run of the checks that give those figures followed, and no whole run after
-it. The frozen check's M1 item also stays open: the check counts
+run of the checks that give those figures followed and wrote 16 rows, but
+no whole run came after it. The frozen check's M1 item also stays open: the check counts
 each new VIA12 on a spare cell's pin as an M1 change, while the M1 mask
 itself is unchanged. The release bars were not run, because they cannot
 pass with that item open. `make signoff` now builds and signs off all four
