@@ -216,6 +216,6 @@ wrote 16 figures for ``prx_1500_eco1`` into ``runs/signoff.csv``::
 
 The rows hold setup +34.3 ps, hold +10.5 ps, 2.36 primitives per cycle,
 153.4 mW, 70,525 synthesized cells, 945,922 um of wire and 12 exceptions
-covering 9,446 endpoints. The exceptions check took 69 minutes of the run,
+covering 9,446 endpoints. The exceptions check ended 65 minutes after the slack check,
 in its audit of every port. No whole run followed, so the record check has
 not yet compared release 1.3 against these rows.
