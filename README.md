@@ -369,6 +369,13 @@ Weaknesses found and left as they are:
   holds one value around the read. Its mode `+credit_exact`, which demands
   every read in traffic, fails on the patched RTL at `RAS_CREDITS` 2, so
   the model's credit check is not cycle-exact while ports stream (run 039).
+  A probe of the RTL's check found that its bit after edge e already
+  counts the primitive whose first beat leaves at e+1, and counts a credit
+  pulse one edge after it is sampled. That rule matched all 323,544
+  raster-edges of one run, where the interface guide's wording, read at the
+  pins, missed 7,084. The two agree wherever a raster is quiet, which is
+  all that software and the bench rely on, but the guide gives no such
+  latency.
 - eqcheck did not decide release 1.3's routed netlist against the patched
   RTL (exit 2 after 957 s, and after 2,475 s from reset, with nine compare
   points of the response register open), so the project has no proof of
