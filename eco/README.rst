@@ -86,7 +86,11 @@ samples one edge between request and acknowledge, so the model judges a bit
 only where its raster was quiet around the access, and demands the whole
 value wherever the model holds one value from eight edges before the access
 to eight after it. ``PRESENT`` and the reserved bits are always judged. The
-released tests that read 0x01C now expect 0x100 through the model.
+released tests that read 0x01C now expect 0x100 through the model. One
+released check also changes: ``reg_ack`` while ``rrst_n`` is asserted is
+judged from 50 ps after the reset edge, as the other reset checks are. At
+15 ps the released ``rrst`` run failed on release 1.2's routed netlist,
+whose cell models take 20 ps from a flop's clear to its output.
 
 The directed test ``credit_status`` runs at ``RAS_CREDITS`` 2, 8 and 63. At
 each count it runs traffic with every raster returning credits and reads
