@@ -47,9 +47,8 @@ puts "eco: $held nets held as special wiring, $boxes shapes"
 
 # Route the changed nets on M2 to M5
 # Each VIA12 is kept inside its M1 pin, so that the M1 mask stays as it is.
-lassign [split $::env(ECO_LAYERS) -] bottom top
-set_routing_layers -signal $::env(ECO_LAYERS)
+set_routing_layers -signal M2-M5
 global_route -verbose
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -no_timing \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $::env(ECO_OUT)/route_drc.rpt
 write_def $::env(ECO_OUT)/route_scratch.def
