@@ -57,7 +57,6 @@ ECO13_START = $(GRADE_DIR)/pnr
 ECO13_PATCH = $(ECO13_DIR)/patch
 ECO13_PNR = $(ECO13_DIR)/pnr
 ECO13_LEFS = $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEF)
-ECO13_LAYERS := M2-M5
 # Layers whose masks the ECO keeps, as the [frozen] table lists them beside M1
 ECO13_KEPT_LAYERS := M6 M7 M8 M9
 ECO13_ENV = PNR_THREADS=$(ECO13_THREADS) PNR_TECH_TCL=$(TECH_DIR)/tech.tcl PNR_SDC=constraints/prx_1500_flow.sdc \
@@ -120,7 +119,7 @@ $(BUILD)/stamps/$(ECO13_NAME)-route.md5: $(ECO13_ROUTE_INPUTS)
 
 $(ECO13_PNR)/route_scratch.def: $(BUILD)/stamps/$(ECO13_NAME)-route.md5
 	$(call eco13_step,route,flow/eco_credit_route.tcl,ECO_LEFS="$(ECO13_LEFS)" ECO_DEF=$(ECO13_PNR)/connect.def \
-	  ECO_CHANGED=$(ECO13_PNR)/changed_nets.txt ECO_LAYERS=$(ECO13_LAYERS) ECO_OUT=$(ECO13_PNR))
+	  ECO_CHANGED=$(ECO13_PNR)/changed_nets.txt ECO_OUT=$(ECO13_PNR))
 
 eco1-1500-route: $(ECO13_PNR)/route_scratch.def
 
