@@ -232,3 +232,64 @@ the patches before the other steps, and the function checks end with
 ``signoff run signoff/prx_1500_eco1.toml --only lock,design,bench``. It
 runs beside the flow, off the critical path, and its time was not measured
 in CI.
+
+Release 1.3 in CI, measured
+---------------------------
+
+CI on the submission of commit 2f3d5a3 failed after 1,170 s (exit 2) in
+the project's floorplan check. ``flow/eco_credit_route.tcl`` took its
+routing layers from an environment variable, and the check that each flow
+script routes signals and clocks on M7 at most could not read
+``set_routing_layers -signal $::env(ECO_LAYERS)``, so it failed, as an
+unparsed setting must. The function checks had passed beside it (12 min 54 s
+for release 1.0's, 6 min 8 s for release 1.3's bench). Commit dab6b85
+names M2-M5 in the script. The ECO route ran again on the build machine
+and gave the same routes and the same DEF (MD5 ``fdf5f2dc059c``), and the
+check passed (66 of 66).
+
+A clean clone of commit 0018d95 then ran ``.ci/run`` with ``HOME`` unset
+on 2026-12-22 from 03:04:58 to 03:30:04, on the 15-core build machine.
+Only one other job ran beside it for its first six minutes: sign-off's
+frozen check of release 1.3 on one core. It passed (exit 0) in
+25 min 6 s.
+
+.. list-table:: Wall time of each step, commit 0018d95
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Function checks of release 1.0 (lock, design, bench, mutants,
+       coverage), beside the flow
+     - 13 min 46 s (mutants 823 s)
+   * - Lock and design checks of release 1.2
+     - 13 s
+   * - Lock, design and bench checks of release 1.3
+     - 5 min 57 s
+   * - Synthesis
+     - 31 s
+   * - Placement
+     - 1 min 51 s
+   * - Floorplan and scan check
+     - 6 s
+   * - Early sign-off on the placed DEF
+     - 13 min 38 s
+   * - Clock tree, routing, ECO and GDS
+     - 8 min 6 s (cts 64 s, global route 106 s, route 149 s, ECO 16 s,
+       final 22 s); final DEF at 03:13:53
+   * - Equivalence proofs, synthesized and routed
+     - 2 min 40 s
+   * - Macros, grid and slack on the routed layout
+     - 13 min 22 s
+   * - Routing check on the routed layout
+     - 16 min 11 s, ended 03:30:03
+   * - Total
+     - 25 min 6 s
+
+The critical path was the layout up to the final DEF (8 min 55 s from the
+start) and the routing check after it (16 min 11 s); the function checks,
+release 1.3's bench and the other layout checks ended before it. The
+estimate of about 24 minutes on an idle machine held within a minute and a
+half. The routing check is the longest step left; its time is a chain of
+four-thread sessions that the project cannot shorten without dropping
+strips of the check. The time of CI's own machine on the landed commit is
+not known until it lands.
