@@ -460,9 +460,13 @@ between the request and the acknowledge.
 start its next primitive. It reads 0 after reset and in a drained block. The
 check runs a cycle ahead and leaves out a start in the same cycle, so a port
 can run at full rate while outstanding beats plus 2 exceed ``RAS_CREDITS``
-every other cycle. With ``RAS_CREDITS`` below 8, or with a raster engine that
-returns its credits late, the bit also reads 1 in part of the cycles of
-normal traffic. A single read of 1 therefore means nothing on its own. A
+every other cycle. Read at the pins, the value after ``gclk`` edge e counts
+each primitive whose beat 0 the port drives at edge e + 1 or before, since
+the check decides a start one edge ahead, and each ``ras{r}_credit`` pulse
+sampled at edge e - 1 or before, since a pulse reaches the check one edge
+after the edge that samples it. With ``RAS_CREDITS`` below 8, or with a
+raster engine that returns its credits late, the bit also reads 1 in part of
+the cycles of normal traffic. A single read of 1 therefore means nothing on its own. A
 raster is stalled for credit when two reads some microseconds apart both give
 1 in its bit and ``DRAIN_PTR{r}`` has not changed between them. A raster
 whose drain pointer stands still while its bit reads 0 waits for a token.

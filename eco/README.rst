@@ -79,13 +79,17 @@ Testbench
 ---------
 
 The patched reference model predicts every read of 0x01C from the
-registered credit check as the interface guide defines it: per raster, the
-primitives that its port has started and the credit pulses that it has
-taken, against ``RAS_CREDITS``, recorded at each ``gclk`` edge. A read
-samples one edge between request and acknowledge, so the model judges a bit
-only where its raster was quiet around the access, and demands the whole
-value wherever the model holds one value from eight edges before the access
-to eight after it. ``PRESENT`` and the reserved bits are always judged. The
+registered credit check as the interface guide defines it, with the
+guide's timing at the pins: per raster, the primitives whose beat 0 the
+port drives up to one edge after the read's edge, and the credit pulses
+sampled up to one edge before it, against ``RAS_CREDITS``, recorded at each
+``gclk`` edge. A read samples one edge between request and acknowledge, so
+the whole value must be one that the model gives at an edge of the access,
+also in traffic. A read within two edges of a ``gclk`` reset is judged only
+where its raster was quiet around the access. Besides, a read must give
+the model's value wherever that value holds from eight edges before the
+access to eight after it. The credit status test fails if any of its reads
+was not judged whole. ``PRESENT`` and the reserved bits are always judged. The
 released tests that read 0x01C now expect 0x100 through the model. One
 released check also changes: ``reg_ack`` while ``rrst_n`` is asserted is
 judged from 50 ps after the reset edge, as the other reset checks are. At

@@ -8,7 +8,7 @@
    localparam logic [11:0] A_DRAIN_PTR   = 12'h020;
    localparam logic [11:0] A_MAP         = 12'h100;
  
-@@ -27,6 +28,17 @@
+@@ -27,6 +28,18 @@
    localparam int E_DROP_SOURCE = 8;
    localparam logic [31:0] ERROR_BITS = 32'h0000_ff0f;
  
@@ -18,15 +18,16 @@
 +  // gclk edges of NO_CREDIT history kept for reads in traffic
 +  localparam longint CREDIT_HISTORY = 4096;
 +
-+  // The interface page gives no latency from ras{r}_valid and ras{r}_credit
-+  // to the port's check, so NO_CREDIT r is judged only when raster r
-+  // started nothing and took no credit within this many cycles of the access.
++  // Every read is judged against the check's value at the edges of its
++  // access (credit_status_exact). Besides, NO_CREDIT r must hold the value
++  // that the model held from this many cycles before the access to as many
++  // after it, where raster r started nothing and took no credit then.
 +  localparam int CREDIT_QUIET = 8;
 +
    typedef enum int {TAKE_ADMIT, TAKE_DUP, TAKE_LATE, TAKE_WAIT} take_t;
  
    typedef struct {
-@@ -41,6 +53,7 @@
+@@ -41,6 +54,7 @@
    } prim_t;
  
    typedef bit seq_set_t[longint];
@@ -34,7 +35,7 @@
  
    function automatic logic [63:0] header_of(prim_t p);
      return {p.draw_state, 16'(p.seq), p.y1, p.y0, p.x1, p.x0};
-@@ -84,10 +97,20 @@
+@@ -84,10 +98,31 @@
      longint      dropped_count;
      int          waiting_count;
  
@@ -47,15 +48,26 @@
 +    logic [7:0]  credit_moved_at [longint];
 +    longint      credit_cycle;
 +
++    // The same counts at each gclk edge, for the RTL's timing of the check:
++    // keyed by cycle * RASTERS + r, with each edge's RAS_CREDITS, reset
++    // epoch and grst_n state
++    longint      started_through [longint];
++    longint      returned_through [longint];
++    int unsigned credits_at [longint];
++    longint      epoch_at [longint];
++    bit          in_reset_at [longint];
++    longint      credit_epoch;
++
      function new(int unsigned period);
        map_period = period;
        frontier = 0;
        taken_max = -1;
 +      credit_cycle = 0;
++      credit_epoch = 0;
        admitted_count = 0;
        dropped_count = 0;
        reset_gclk();
-@@ -108,6 +131,11 @@
+@@ -108,6 +143,12 @@
        taken_cycle.delete();
        taken.delete();
        for (int r = 0; r < RASTERS; r++) pending[r].delete();
@@ -64,10 +76,11 @@
 +        ras_returned[r] = 0;
 +      end
 +      no_credit = 0;
++      credit_epoch++;
        start_stream(16'h0000);
      endfunction
  
-@@ -268,6 +296,82 @@
+@@ -268,6 +309,130 @@
        end
      endfunction
  
@@ -92,16 +105,64 @@
 +
 +    // Register the credit check at a gclk edge. Call it with the counts of
 +    // that edge: the credit pulses that it takes already counted, and a
-+    // primitive that it starts not yet counted.
-+    function void credit_edge(longint cycle);
++    // primitive that it starts not yet counted. in_reset is 1 while grst_n
++    // is asserted.
++    function void credit_edge(longint cycle, bit in_reset);
++      longint old = cycle - CREDIT_HISTORY;
 +      for (int r = 0; r < RASTERS; r++) begin
 +        longint outstanding = 2 * ras_started[r] - ras_returned[r];
 +        no_credit[r] = outstanding + 2 > longint'(ras_credits);
++        returned_through[cycle * RASTERS + r] = ras_returned[r];
++        started_through[(cycle - 1) * RASTERS + r] = ras_started[r];
++        if (returned_through.exists(old * RASTERS + r)) returned_through.delete(old * RASTERS + r);
++        if (started_through.exists((old - 1) * RASTERS + r)) started_through.delete((old - 1) * RASTERS + r);
 +      end
 +      credit_cycle = cycle;
 +      no_credit_at[cycle] = no_credit;
-+      if (no_credit_at.exists(cycle - CREDIT_HISTORY)) no_credit_at.delete(cycle - CREDIT_HISTORY);
-+      if (credit_moved_at.exists(cycle - CREDIT_HISTORY)) credit_moved_at.delete(cycle - CREDIT_HISTORY);
++      credits_at[cycle] = ras_credits;
++      epoch_at[cycle] = credit_epoch;
++      in_reset_at[cycle] = in_reset;
++      if (no_credit_at.exists(old)) no_credit_at.delete(old);
++      if (credit_moved_at.exists(old)) credit_moved_at.delete(old);
++      if (credits_at.exists(old)) credits_at.delete(old);
++      if (epoch_at.exists(old)) epoch_at.delete(old);
++      if (in_reset_at.exists(old)) in_reset_at.delete(old);
++    endfunction
++
++    // NO_CREDIT as the RTL's check gives it after gclk edge e, read at the
++    // pins: it counts each primitive whose beat 0 the port drives at edge
++    // e + 1 or before (the check runs a cycle ahead), and each credit pulse
++    // sampled at edge e - 1 or before (a pulse reaches the check one edge
++    // after it is sampled). Returns 0 where the bench kept no record of
++    // edges e - 2 to e + 2, or grst_n was asserted or the model was reset
++    // among them.
++    function bit credit_check_at(longint e, output logic [7:0] bits);
++      bits = 0;
++      for (longint k = e - 2; k <= e + 2; k++) begin
++        if (!epoch_at.exists(k) || in_reset_at[k] || epoch_at[k] != epoch_at[e]) return 0;
++      end
++      for (int r = 0; r < RASTERS; r++) begin
++        longint outstanding = 2 * started_through[(e + 1) * RASTERS + r] - returned_through[(e - 1) * RASTERS + r];
++        bits[r] = outstanding + 2 > longint'(credits_at[e]);
++      end
++      return 1;
++    endfunction
++
++    // Values that a read of CREDIT_STATUS may return when it samples one of
++    // the edges first to last, by the RTL's timing of the check. Returns 0
++    // where credit_check_at cannot give an edge.
++    function bit credit_status_exact(longint first, longint last, output word_q_t values);
++      values = {};
++      for (longint e = first; e <= last; e++) begin
++        logic [7:0]  bits;
++        logic [31:0] v;
++        bit          seen = 0;
++        if (!credit_check_at(e, bits)) return 0;
++        v = credit_status(bits);
++        foreach (values[i]) if (values[i] == v) seen = 1;
++        if (!seen) values.push_back(v);
++      end
++      return 1;
 +    endfunction
 +
 +    function logic [31:0] credit_status(logic [7:0] bits);
@@ -150,7 +211,7 @@
      // registers
  
      function bit config_open(bit idle);
-@@ -324,6 +428,7 @@
+@@ -324,6 +489,7 @@
        if (a == A_RAS_CREDITS) return ras_credits;
        if (a == A_ERROR) return error_bits;
        if (a == A_MAP_PERIOD) return map_period;
@@ -160,20 +221,21 @@
          return {16'b0, state_known ? drain_now[(a - A_DRAIN_PTR) / 4] : 16'h0000};
 --- a/tb/prx_tb.sv
 +++ b/tb/prx_tb.sv
-@@ -232,8 +232,12 @@
+@@ -232,8 +232,13 @@
    int      reg_latency = 0;
    int      reg_ack_edge = 0;
    bit      rrst_hit = 0;
 +  realtime rrst_fall_time = -1.0;
    logic [31:0] rdata_held = '0;
    bit      rdata_is_held = 0;
-+  bit      credit_exact = 0;
++  int      credit_reads_exact = 0;
++  int      credit_reads_near_reset = 0;
 +  longint  reg_req_cycle = 0;
 +  longint  reg_ack_cycle = 0;
  
    // reset release: the gclk count at the edge before grst_n rose, every
    // raster's credit pulse at the given edge after the rise (2: the last edge
-@@ -494,7 +498,9 @@
+@@ -494,7 +499,9 @@
      begin
        logic ack = reg_ack;
        if (fault == "spurack" && rrst_n !== 1'b1 && grst_n === 1'b1 && fault_tick(40)) ack = 1'b1;
@@ -184,16 +246,16 @@
          fail($sformatf("reg_ack is %b while rrst_n is asserted (%0d rclk edges so far)", ack, rclk_edges));
      end
  
-@@ -517,6 +523,8 @@
+@@ -517,6 +524,8 @@
        end
      end
  
-+    model.credit_edge(cycle);
++    model.credit_edge(cycle, grst_n !== 1'b1);
 +
      // Raster ports
      for (int r = 0; r < RASTERS; r++) begin
        logic         v = ras_valid[r];
-@@ -556,6 +564,7 @@
+@@ -556,6 +565,7 @@
          msg = model.window_check(seq, window_bound(model.taken_cycle[seq]) - (fault == "window"));
          if (msg != "") fail(msg);
          ras_beat1_due[r] = 1;
@@ -201,7 +263,7 @@
          ras_last_start[r] = seq;
          if (record_cycles && !first_beat_cycle.exists(seq)) first_beat_cycle[seq] = cycle;
        end
-@@ -601,7 +610,10 @@
+@@ -601,7 +611,10 @@
        if (checking && cycle - grst_rise_cycle == credit_edge - 1) begin
          ras_credit[r] = 1'b1;
          if (give) ras_owed[r]++;
@@ -213,7 +275,7 @@
          continue;
        end
        if (checking && cycle - grst_rise_cycle < credit_edge - 1) begin
-@@ -611,6 +623,7 @@
+@@ -611,6 +624,7 @@
        end
        ras_credit[r] = give;
        if (give && !(fault == "credit" && r == 1 && fault_tick(5))) ras_credited[r]++;
@@ -221,7 +283,7 @@
      end
  
      // Hold new offers until every source with a primitive shows ready
-@@ -696,6 +709,7 @@
+@@ -696,6 +710,7 @@
      reg_addr = addr;
      reg_wdata = write ? wdata : rand32();
      reg_in_flight = 1;
@@ -229,7 +291,7 @@
      @(posedge rclk);
      reg_started_in_grst = grst_n !== 1'b1;
      reg_latency = 0;
-@@ -707,6 +721,7 @@
+@@ -707,6 +722,7 @@
        end
        if (reg_ack === 1'b1) begin
          reg_ack_edge = rclk_edges;
@@ -237,7 +299,7 @@
          break;
        end
        reg_latency++;
-@@ -722,6 +737,7 @@
+@@ -722,6 +738,7 @@
      rdata = reg_rdata;
      if (fault == "rdata" && !write && addr == A_WINDOW_SIZE) rdata[0] = !rdata[0];
      if (fault == "status" && !write && addr == A_STATUS) rdata[0] = !rdata[0];
@@ -245,7 +307,7 @@
      if (verbose) note($sformatf("%s %03h %08h", write ? "write" : "read ", addr, write ? wdata : rdata));
      if (write && rdata !== 32'h0) fail($sformatf("reg_rdata is %08h at the acknowledge of a write to %03h", rdata, addr));
      if ($isunknown(rdata)) fail($sformatf("reg_rdata is unknown at the acknowledge of a read of %03h", addr));
-@@ -747,11 +763,48 @@
+@@ -747,11 +764,53 @@
      logic [31:0] care;
      logic [31:0] expected;
      reg_read(addr, data);
@@ -259,9 +321,9 @@
    endtask
  
 +  // A read of CREDIT_STATUS returns the value of one gclk edge of its
-+  // access. The bits that the model can judge must match; with
-+  // +credit_exact the whole value must be one that the model gives at an
-+  // edge of the access, also in traffic.
++  // access. The whole value must be one that the model's check gives at an
++  // edge of the access, by the RTL's timing of the check, also in traffic.
++  // A read within two edges of a reset is judged by its quiet bits alone.
 +  // Where the model holds one value from CREDIT_QUIET edges before the
 +  // access to as many after it, the read must give that value, also in
 +  // traffic. This catches a check that flickers while ports stream at a
@@ -279,14 +341,19 @@
 +    if (steady.size() == 1 && data !== steady[0])
 +      fail($sformatf("register %03h reads %08h, expected %08h held from gclk cycle %0d to %0d",
 +                     addr, data, steady[0], reg_req_cycle - CREDIT_QUIET, reg_ack_cycle + CREDIT_QUIET));
-+    if (credit_exact) begin
-+      word_q_t allowed = model.credit_status_span(reg_req_cycle, reg_ack_cycle);
-+      string list = "";
++    begin
++      word_q_t allowed;
++      string   list = "";
++      if (!model.credit_status_exact(reg_req_cycle, reg_ack_cycle, allowed)) begin
++        credit_reads_near_reset++;
++        return;
++      end
++      credit_reads_exact++;
 +      foreach (allowed[i]) begin
 +        if (data === allowed[i]) return;
 +        list = {list, $sformatf(" %08h", allowed[i])};
 +      end
-+      fail($sformatf("register %03h reads %08h in traffic, expected one of%s (gclk cycles %0d to %0d)",
++      fail($sformatf("register %03h reads %08h, expected one of%s (the credit check at gclk cycles %0d to %0d)",
 +                     addr, data, list, reg_req_cycle, reg_ack_cycle));
 +    end
 +  endtask
@@ -294,7 +361,7 @@
    // Write a register and apply it to the model; idle is what the bench knows of STATUS.IDLE
    task automatic write_reg(logic [11:0] addr, logic [31:0] data, bit idle = 0);
      logic [31:0] rdata;
-@@ -786,6 +839,7 @@
+@@ -786,6 +845,7 @@
      check_reg(A_RAS_CREDITS);
      check_reg(A_ERROR);
      check_reg(A_MAP_PERIOD);
@@ -302,7 +369,7 @@
      for (int r = 0; r < RASTERS; r++) check_reg(A_DRAIN_PTR + 12'(4 * r));
      if (with_map) begin
        for (int w = 0; w < int'(model.map_words()); w++) check_reg(A_MAP + 12'(4 * w));
-@@ -862,6 +916,7 @@
+@@ -862,6 +922,7 @@
  
    task automatic rrst_assert();
      rrst_hit = 1;
@@ -310,7 +377,7 @@
      rrst_n = 1'b0;
      #0.05;
      if (reg_ack !== 1'b0) fail("reg_ack did not fall at once with rrst_n");
-@@ -2106,6 +2161,166 @@
+@@ -2106,6 +2167,174 @@
      wait_drained("traffic after resets");
    endtask
  
@@ -361,6 +428,8 @@
 +    int          stopped;
 +    int          judged;
 +    int          reads;
++    int          exact_before = credit_reads_exact;
++    int          near_before = credit_reads_near_reset;
 +
 +    check_credit_quiet("after reset", data);
 +    if (data !== CREDIT_PRESENT) fail($sformatf("CREDIT_STATUS reads %08h after reset, expected 00000100", data));
@@ -472,20 +541,18 @@
 +      note($sformatf("RAS_CREDITS %0d: drained, CREDIT_STATUS 00000100", counts[k]));
 +    end
 +    check_reg(A_ERROR);
++    // Every read of this test lies away from a reset, so each must have
++    // been judged whole against the check's edges
++    if (credit_reads_near_reset != near_before || credit_reads_exact == exact_before)
++      fail($sformatf("bench error: %0d reads of CREDIT_STATUS judged whole, %0d not, in the credit status test",
++                     credit_reads_exact - exact_before, credit_reads_near_reset - near_before));
++    note($sformatf("CREDIT_STATUS: %0d reads judged whole against the credit check's edges", credit_reads_exact - exact_before));
 +  endtask
 +
    // run
  
    task automatic finish_run();
-@@ -2123,6 +2338,7 @@
-     if ($value$plusargs("seed=%d", seed)) rng_state = rng_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
-     void'($value$plusargs("watchdog_ns=%d", limit_ns));
-     verbose = $test$plusargs("verbose");
-+    credit_exact = $test$plusargs("credit_exact");
-     void'($value$plusargs("fault=%s", fault));
-     void'($value$plusargs("reset_order=%s", reset_order));
-     void'($value$plusargs("credit_edge=%d", credit_edge));
-@@ -2146,9 +2362,15 @@
+@@ -2146,9 +2375,15 @@
        "registers":  test_registers();
        "tokens":     test_tokens();
        "far_ahead":  test_far_ahead();
