@@ -120,9 +120,10 @@ twelve bench runs, so the test follows the credits test in one entry of
    * - ``make eco1-1500-mutants``
      - the directed test on each mutant of ``tests/cases/eco1_1500_mutants.tsv``, which must fail
 
-Run 039 gives the results: the directed test fails on release 1.2's routed
-netlist and passes on the patched RTL and on release 1.3's routed netlist,
-and all eight mutants of the new logic are caught.
+Runs 039 and 040 give the results: the directed test fails on release
+1.2's routed netlist and passes on the patched RTL and on release 1.3's
+routed netlist, and all nine mutants of the new logic are caught (run 040,
+with every read judged whole).
 
 ``make eco1-1500-timing`` extracts release 1.2 and release 1.3 the same way
 and times release 1.2, the connected layout on placement estimates, and

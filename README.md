@@ -116,8 +116,8 @@ The figures come from run 039 unless the row names another run.
 | Setup, shift, SS | 10 ns | +4,525.3 ps | 039 |
 | Frozen against release 1.2 | base layers, ports, pins, pin order, outline, M1, M6 to M9, V5 to V8 | unchanged; M1 counted as 83 VIA12 changes by the check, and unchanged by XOR of the GDS (own check) | 039; 038 |
 | Cells | none added, removed, resized or moved | 0, 0, 0 and 0; 89 nets routed again or extended | 039 |
-| `CREDIT_STATUS` | reads as the interface guide gives it | the directed test passes on the patched RTL and on the routed netlist, and fails on release 1.2's | 039 |
-| Mutants of the new logic | each caught | 8 of 8 | own run, 039 |
+| `CREDIT_STATUS` | reads as the interface guide gives it | the directed test passes on the patched RTL and on the routed netlist, and fails on release 1.2's; every read is judged whole, also in traffic (55 reads in the directed test) | 039; 040 |
+| Mutants of the new logic | each caught | 9 of 9 | own run, 040 |
 | Equivalence with the resynthesized patched RTL | proved | proved | 039 |
 | Slew and capacitance | 320 ps, 23.04 fF | 278.4 ps, 14.4 fF | 039 |
 | Throughput | 2.2 primitives per cycle or more | 2.36 | testbench `workload`, 039 |
@@ -365,17 +365,12 @@ Weaknesses found and left as they are:
   no whole run, so release 1.3 has no sign-off run that is free of that
   error. Its release bars and `make signoff` with four configurations were
   not run.
-- The patched bench judges `NO_CREDIT` in traffic only where the model
-  holds one value around the read. Its mode `+credit_exact`, which demands
-  every read in traffic, fails on the patched RTL at `RAS_CREDITS` 2, so
-  the model's credit check is not cycle-exact while ports stream (run 039).
-  A probe of the RTL's check found that its bit after edge e already
-  counts the primitive whose first beat leaves at e+1, and counts a credit
-  pulse one edge after it is sampled. That rule matched all 323,544
-  raster-edges of one run, where the interface guide's wording, read at the
-  pins, missed 7,084. The two agree wherever a raster is quiet, which is
-  all that software and the bench rely on, but the guide gives no such
-  latency.
+- A tap one `gclk` edge late, the bit taken from a flop behind the
+  credit check, passes the patched bench (a probe, run 040). A read may
+  return the value of any `gclk` edge between its request and its
+  acknowledge, and the RTL samples two or more edges after the request,
+  so the late value is always one that the interface guide allows. Only a
+  check inside the block could tell it; the bench judges at the pins.
 - eqcheck did not decide release 1.3's routed netlist against the patched
   RTL (exit 2 after 957 s, and after 2,475 s from reset, with nine compare
   points of the response register open), so the project has no proof of
