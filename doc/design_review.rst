@@ -205,7 +205,9 @@ RTL and the spare placement, and checked each finding against the RTL.
        unchanged (see Credit status in the interface guide).
      - ``credit_status`` at ``RAS_CREDITS`` 2, 8 and 63: reads while the
        withheld ports stand and after they drain, each predicted by the
-       model from the same check. Run 039.
+       model from the same check. Run 039. Since run 040 every read, also
+       in traffic, must equal the model's check at one edge of its access,
+       with the check's timing at the pins as the interface guide states it.
    * - ECO-2
      - medium
      - Releases 1.1 and 1.2 read 0 at 0x01C. A parent with the 1.35 GHz part
