@@ -51,6 +51,7 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 037    2026-12-21  release    33.5      0.0       10.5                 0          22,252.0
 038    2026-12-21  eco        32.5      0.0       10.5                 0          22,252.0
 039    2026-12-21  signoff    34.3      0.0       10.5                 0          22,252.0
+040    2026-12-22  signoff    34.3      0.0       10.5                 0          22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -171,6 +172,13 @@ The records are:
   check, with the frozen check's M1 item open), the recorded figures, the
   directed test on the RTL and on both routed netlists, the mutants of the
   new logic, the project's checks and the views read back.
+- Run 040, "Release 1.3: CI, the frozen M1 item again, a stricter bench,
+  and make signoff": the CI fix, the frozen check's M1 item tried again,
+  the bench that judges every read of ``CREDIT_STATUS`` whole, and
+  ``make signoff`` with four configurations as one call from a clean
+  clone (SIGNOFF PASS for releases 1.0 to 1.2; release 1.3 failed its
+  record check on one figure and kept the M1 item open). Its row is
+  release 1.3's sign-off in that call, equal to run 039's.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

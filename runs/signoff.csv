@@ -48,6 +48,7 @@ prx_1500_eco1,period_ns,0.667
 prx_1500_eco1,power_mw,153.413
 prx_1500_eco1,setup_slack_ns,0.034312
 prx_1500_eco1,synth_cells,70525
+prx_1500_eco1,timed_endpoints,87479
 prx_1500_eco1,wire_length_um,945922
 prx_eco1,bench_cycles,2057
 prx_eco1,bench_first_beat_latency_cycles,14
