@@ -8,7 +8,7 @@ ECO_1500_RULES := 1
 include tools/grade.mk
 
 .PHONY: eco1-1500-src eco1-1500-synth bench-eco1-1500 eco1-1500-mutants eco1-1500 eco1-1500-patch eco1-1500-assign eco1-1500-connect \
-  eco1-1500-route eco1-1500-layout eco1-1500-timing eco1-1500-masks picture-eco1-1500 signoff-eco1-1500 \
+  eco1-1500-route eco1-1500-layout eco1-1500-timing eco1-1500-masks frozen-except-eco1-1500 picture-eco1-1500 signoff-eco1-1500 \
   signoff-eco1-1500-release views-eco1-1500 views-check-eco1-1500 checks-eco1-1500
 
 ECO13_DIR ?= $(GRADE_DIR)/eco1
@@ -187,6 +187,11 @@ $(ECO13_PNR)/reports/masks.rpt: $(ECO13_PNR)/prx.final.gds $(ECO13_START)/prx.fi
 	mv $@.new $@
 
 eco1-1500-masks: $(ECO13_PNR)/reports/masks.rpt
+
+# The nets whose VIA12 cuts the ECO adds or removes, written into the
+# [frozen] except list of release 1.3's sign-off configuration
+frozen-except-eco1-1500: $(ECO13_PNR)/prx.final.def
+	python3 scripts/frozen_except.py $(ECO13_START)/prx.final.def $(ECO13_PNR)/prx.final.def --toml signoff/prx_1500_eco1.toml
 
 # Pictures of release 1.2 and of the ECO layout, the changed nets highlighted
 # $(1) DEF, $(2) picture
