@@ -236,10 +236,12 @@ RTL and the spare placement, and checked each finding against the RTL.
        with only spare buffers to mend it.
      - The list holds M1, M6 to M9 and V5 to V8. Only the changed nets are
        routed, on M2 to M5, and every other net is held as it stands.
-     - Frozen check and hold goal of the release 1.3 sign-off, run 039.
-       The check counts a new VIA12 on a spare's pin as an M1 change, so M1
-       stands as a pending item there, and the M1 mask comparison of run 038
-       stands in.
+     - Frozen check and hold goal of the release 1.3 sign-off, runs 039
+       and 041. The check counts each VIA12 cut added on a spare's pin or
+       removed from a freed tie net as an M1 change. Since run 041 the 83
+       nets that carry such cuts are on the check's except list, whose
+       allowance each run prints, and the M1 mask comparison of runs 038
+       and 041 shows the M1 mask unchanged.
    * - ECO-5
      - low
      - A setup goal of 0 lets a layout at +5 ps pass, with x1 spare gates

@@ -204,9 +204,13 @@ master, place and orientation, so the base layers are release 1.2's, and
 the M1 mask is release 1.2's too. Only the wires and vias of M2 to M5 and
 V1 to V4 change, on 89 nets. Sign-off's frozen check holds the base layers,
 ports, pins, pin order, outline and the layers M6 to M9 and V5 to V8 to
-release 1.2's DEF (run 039). It counts each new VIA12 on a spare's pin as
-an M1 change, so the M1 mask was compared by XOR of the two GDS instead,
-which is empty (run 038). Take release 1.3's views: its timing at the
+release 1.2's DEF (run 039), and since run 041 also M1. The check counts
+each VIA12 cut that the ECO adds on a spare's pin, or takes away from a
+freed tie net, as an M1 change, although the cut's M1 enclosure lies inside
+the pin. The 83 nets that carry such cuts are therefore listed in the
+configuration's [frozen] except list, and each run prints the 83 changes
+that the list allows on M1. The M1 mask itself was compared by XOR of the
+two GDS files, which is empty (runs 038 and 041). Take release 1.3's views: its timing at the
 boundary is release 1.2's, since no port path goes through the patch, but
 its netlist and parasitics differ.
 

@@ -130,6 +130,12 @@ and times release 1.2, the connected layout on placement estimates, and
 release 1.3, with every changed net's slack, slew, length and layers.
 ``make eco1-1500-masks`` compares the M1 mask of the two GDS, and
 ``make picture-eco1-1500`` draws the changed nets on both layouts.
+``make frozen-except-eco1-1500`` writes the [frozen] except list of the
+sign-off configuration again: the nets with a VIA12 cut at a place where
+release 1.2 had none, or none where it had one, since sign-off's frozen
+check counts such a cut as an M1 change though the M1 mask stays the same.
+Sign-off fails a listed name that matches no change, so the list cannot
+go stale unseen.
 ``make signoff-eco1-1500`` runs the whole sign-off of
 ``signoff/prx_1500_eco1.toml``.
 
