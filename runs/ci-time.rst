@@ -293,3 +293,44 @@ half. The routing check is the longest step left; its time is a chain of
 four-thread sessions that the project cannot shorten without dropping
 strips of the check. The time of CI's own machine on the landed commit is
 not known until it lands.
+
+A clean clone of commit 7dd89ea ran ``.ci/run`` with ``HOME`` unset on
+2026-12-22 from 16:29:37 to 16:41:55, on a new 15-core build machine,
+beside the project's checks of ``make signoff`` (run 042), which ran up to
+four simulator threads at a time. It passed (exit 0) in 12 min 18 s.
+
+.. list-table:: Wall time of each step, commit 7dd89ea
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Function checks of release 1.0 (lock, design, bench, mutants,
+       coverage), beside the flow
+     - 7 min 53 s (mutants 471 s)
+   * - Lock and design checks of release 1.2
+     - 8 s
+   * - Lock, design and bench checks of release 1.3
+     - 3 min 35 s
+   * - Synthesis
+     - 12 s
+   * - Placement
+     - 44 s
+   * - Floorplan and scan check
+     - 3 s
+   * - Early sign-off on the placed DEF
+     - 6 min 44 s
+   * - Clock tree, routing, ECO and GDS
+     - 3 min 51 s (cts 21 s, global route 52 s, route 73 s, ECO 6 s,
+       final 8 s); final DEF at 16:33:33
+   * - Equivalence proofs, synthesized and routed
+     - 1 min 26 s
+   * - Macros, grid and slack on the routed layout
+     - 6 min 27 s
+   * - Routing check on the routed layout
+     - 8 min 21 s
+   * - Total
+     - 12 min 18 s
+
+Every step took about half of its time on the machine of commit 0018d95,
+with the same steps and the same checks, so the gain is the machine's,
+not the project's. The routing check is still the longest step.

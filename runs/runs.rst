@@ -52,6 +52,8 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 038    2026-12-21  eco        32.5      0.0       10.5                 0          22,252.0
 039    2026-12-21  signoff    34.3      0.0       10.5                 0          22,252.0
 040    2026-12-22  signoff    34.3      0.0       10.5                 0          22,252.0
+041    2026-12-22  release    34.3      0.0       10.5                 0          22,252.0
+042    2026-12-22  signoff    34.3      0.0       10.5                 0          22,252.0
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -179,6 +181,13 @@ The records are:
   clone (SIGNOFF PASS for releases 1.0 to 1.2; release 1.3 failed its
   record check on one figure and kept the M1 item open). Its row is
   release 1.3's sign-off in that call, equal to run 039's.
+- Runs 041 and 042, "Release 1.3: the frozen M1 item listed, the release
+  bars and make signoff": the four layouts rebuilt on a new machine at
+  their DEF MD5s, the M1 mask compared again, the frozen check's except
+  list of the 83 nets whose VIA12 cuts the ECO adds or removes, the
+  release bars of ``signoff/prx_1500_eco1.toml`` (run 041, SIGNOFF PASS)
+  and ``make signoff`` with four configurations as one call from a clean
+  clone (run 042). Their rows are release 1.3's sign-off figures.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

@@ -25,16 +25,21 @@ by `flow/eco_picture.tcl`.
 
 ## Status
 
-Release 1.3 is built and its whole sign-off has run (run 039), but it is
-not signed off. That run gave SIGNOFF FAIL with 28 checks passed. The
-record check failed because `runs/signoff.csv` had no row for the new
-configuration yet, since the run was made without `--record`. A `--record`
-run of the checks that give those figures followed and wrote 16 rows, but
-no whole run came after it. The frozen check's M1 item also stays open: the check counts
-each new VIA12 on a spare cell's pin as an M1 change, while the M1 mask
-itself is unchanged. The release bars were not run, because they cannot
-pass with that item open. `make signoff` now builds and signs off all four
-configurations, but it has not yet been run as one call from a clean clone.
+Release 1.3 is signed off by sign-off: its release bars (`signoff run
+signoff/prx_1500_eco1.toml --release`) gave **SIGNOFF PASS prx_1500_eco1,
+30 checks passed** (run 041), with the frozen check, the 10 ps hold goal
+and the 25 ps setup goal passing. `make signoff`, one call on a clean
+clone of commit 7dd89ea with the lock check applied, built all four
+layouts at their DEF MD5s and gave **SIGNOFF PASS** for releases 1.0, 1.1,
+1.2 and 1.3 in 2 h 7 min (run 042); the project's checks then passed on
+each layout but for the RC fit, the listed miss. The frozen check holds
+M1 with an except list of the 83 nets on which the ECO adds or removes
+VIA12 cuts on cell pins, with the reason: the check counts such a cut as
+an M1 change, though its M1 enclosure lies inside the pin, and the M1 XOR
+of the GDS files of releases 1.2 and 1.3 is empty (runs 038 and 041).
+Until run 041 that item stood open on the pending list as a fault of the
+check. CI passed on a clean clone of commit 7dd89ea in 12 min 18 s (the
+CI time record in Runs).
 
 Release 1.2 adds a 1.5 GHz grade of the same design (gclk at 667 ps),
 drop-in for release 1.1. `make signoff` from a clean checkout builds and
@@ -47,7 +52,7 @@ the call from a clean clone of commit 253e040 with the lock check applied:
 the same three DEF MD5s, SIGNOFF PASS for each configuration, and the
 same figures; CI passed there in 34 minutes 39 seconds, and release 1.2's
 release bars passed again with the lock check applied (run 037). No release is signed off
-against the requirements, because the RC fit target is missed on all three.
+against the requirements, because the RC fit target is missed on all four.
 
 Release 1.1 is the current release of the 1.35 GHz grade. It is the release 1.0 layout changed by
 an ECO (`make eco1`, run 025) that gives every output a driver as strong as
@@ -63,9 +68,10 @@ No release is signed off against the requirements. They count a design
 as signed off when one run gives SIGNOFF PASS at every level and the
 project's own scripts pass on it, and the RC fit check (flow item 2) fails
 on every layout: 51.4% of the nets over 20 um within 10% of extraction on
-release 1.0 (run 023), 53.3% on release 1.1 (run 026) and 51.6% on release
-1.2 (run 034), against 95%, after the three attempts of runs 012, 017 and
-018. Sign-off itself passes on all three (run 034), because it does not
+release 1.0 (run 023), 53.3% on release 1.1 (run 026), 51.6% on release
+1.2 (run 034) and 51.7% on release 1.3 (run 039), against 95%, after the
+three attempts of runs 012, 017 and 018. Sign-off itself passes on all
+four (runs 034, 041 and 042), because it does not
 judge the project's own rows in `tb/pending`. Of the other own checks, all
 pass on the three layouts except the output driver check, which release
 1.0 fails (the ECO of release 1.1 mends it, and release 1.2's flow sizes
@@ -98,34 +104,34 @@ the same nets as they were (right).
 | Item | Value |
 |---|---|
 | Version | 1.3 |
-| Commit | 2a5b44d, the content that run 039 signed off; commit 9fdd091 later strengthens the testbench, which passes on the RTL and both netlists again |
+| Commit | e44ca1f, the content that run 041 signed off, and 7dd89ea (the same design, flow and configuration, with notes) that run 042 signed off; the testbench is that of commit 71be27d |
 | Layout | DEF MD5 `fdf5f2dc059c`; every cell of release 1.2 in place with its master, 42 spares connected, 89 nets routed again or extended on M2 to M5 |
-| Masks that change | M2 to M5 and V1 to V4; base layers, M1 and M6 to M9 are release 1.2's (frozen check, run 039; M1 by GDS XOR, run 038) |
+| Masks that change | M2 to M5 and V1 to V4; base layers, M1, M6 to M9 and V5 to V8 are release 1.2's (frozen check, run 041, with 83 nets listed for their VIA12 cuts on M1 pins; M1 by GDS XOR, runs 038 and 041) |
 | Spares | 42 used (15 NAND2, 5 NOR2, 10 INV, 1 AOI22, 11 BUFx2); 783 left, 36 of them in the register block (Sagamore-PRX integration, Release 1.3) |
-| Sign-off | run 039, 2026-12-21: SIGNOFF FAIL prx_1500_eco1, 28 checks passed; failed: record (no row yet in `runs/signoff.csv`); open: frozen (M1, a 'tool:' row) |
-| Release bars | not run: with the open M1 item the release run cannot pass |
-| Open | the frozen check's M1 item (a 'tool:' row), the RC fit target, 51.7% against 95% (own row), and the timing model read-back at `src0_valid` as for release 1.2 (own row) |
+| Sign-off | run 042, 2026-12-22, in `make signoff` from a clean clone: SIGNOFF PASS prx_1500_eco1, 30 checks passed; the same in the release bars of run 041 |
+| Release bars | run 041, 2026-12-22: SIGNOFF PASS prx_1500_eco1, 30 checks passed, 46 minutes with `-j 6` |
+| Open | the RC fit target, 51.7% against 95% (own row, run 039), and the timing model read-back at `src0_valid` as for release 1.2 (own row, run 039) |
 | Hand-off views | `make views-eco1-1500`; read back against run 039: layout and slack pass (within 2.7 ps of sign-off), and the SS model misses at `src0_valid` by 7.9 ps, as release 1.2's does |
 
-The figures come from run 039 unless the row names another run.
+The figures come from run 041 unless the row names another run; they equal run 039's.
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | 667 ps, 25 ps kept (ECO goal) | +34.3 ps; through the patch +33.7 ps by the router's timing | 039; 038 |
-| Hold, every mode and corner | 10 ps at FF in both modes (ECO goal) | +10.5 ps (FF, func and shift) | 039 |
-| Setup, shift, SS | 10 ns | +4,525.3 ps | 039 |
-| Frozen against release 1.2 | base layers, ports, pins, pin order, outline, M1, M6 to M9, V5 to V8 | unchanged; M1 counted as 83 VIA12 changes by the check, and unchanged by XOR of the GDS (own check) | 039; 038 |
-| Cells | none added, removed, resized or moved | 0, 0, 0 and 0; 89 nets routed again or extended | 039 |
-| `CREDIT_STATUS` | reads as the interface guide gives it | the directed test passes on the patched RTL and on the routed netlist, and fails on release 1.2's; every read is judged whole, also in traffic (55 reads in the directed test) | 039; 040 |
+| Setup, func, SS | 667 ps, 25 ps kept (ECO goal) | +34.3 ps; through the patch +33.7 ps by the router's timing | 041; 038 |
+| Hold, every mode and corner | 10 ps at FF in both modes (ECO goal) | +10.5 ps (FF, func and shift) | 041 |
+| Setup, shift, SS | 10 ns | +4,525.3 ps | 041 |
+| Frozen against release 1.2 | base layers, ports, pins, pin order, outline, M1, M6 to M9, V5 to V8 | unchanged; on M1 the check allows the 83 listed VIA12 changes, and the XOR of the GDS finds M1 unchanged (own check) | 041 |
+| Cells | none added, removed, resized or moved | 0, 0, 0 and 0; 89 nets routed again or extended | 041 |
+| `CREDIT_STATUS` | reads as the interface guide gives it | the directed test passes on the patched RTL and on the routed netlist, and fails on release 1.2's; every read is judged whole, also in traffic (55 reads in the directed test) | 040; bench and gatesim checks, 041 |
 | Mutants of the new logic | each caught | 9 of 9 | own run, 040 |
-| Equivalence with the resynthesized patched RTL | proved | proved | 039 |
-| Slew and capacitance | 320 ps, 23.04 fF | 278.4 ps, 14.4 fF | 039 |
-| Throughput | 2.2 primitives per cycle or more | 2.36 | testbench `workload`, 039 |
-| Static IR drop, 1.67 mW per macro | 3% per rail or less | VDD 2.27%, VSS 2.29% | 039 |
-| DRC and LVS | clean | pass; 0 router violations | 039 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; 29 of 30 (one equivalent) and 18 of 20 | 039 |
+| Equivalence with the resynthesized patched RTL | proved | proved, 20,099 of 20,099 registers | 041 |
+| Slew and capacitance | 320 ps, 23.04 fF | 278.4 ps, 14.4 fF | 041 |
+| Throughput | 2.2 primitives per cycle or more | 2.36 | testbench `workload`, 041 |
+| Static IR drop, 1.67 mW per macro | 3% per rail or less | VDD 2.27%, VSS 2.29% | 041 |
+| DRC and LVS | clean | pass; 0 router violations | 041 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; 29 of 30 (one equivalent) and 18 of 20 | 041 |
 | Global-route C within 10% of extracted, nets over 20 um | 95% | 51.7% (**not met**) | own check, 039 |
-| Power on the workload at 667 ps, TT | (none) | 153.4 mW, of which 115.8 mW in the macros, an estimate | 039 |
+| Power on the workload at 667 ps, TT | (none) | 153.4 mW, of which 115.8 mW in the macros, an estimate | 041 |
 
 The patch joins each read data bit ahead of the response register's load,
 copies the word 7 decode three times so that no x1 spare drives more than
@@ -309,7 +315,7 @@ let make create the folder.
 | `make bench-eco1-1500` | The patched testbench on the patched RTL; `make bench-netlist BENCH_DESIGN=designs/prx_1500_eco1.json BENCH_NETLIST=...` runs it on a netlist |
 | `make views-eco1-1500` | The hand-off views of release 1.3 in `build/1500/eco1/views/`; `make views-check-eco1-1500` reads them back |
 | `make checks-eco1-1500` | The project's own checks, the output driver check and the spares check on release 1.3 |
-| `make signoff` | All four configurations from a clean checkout: the four layouts, their pictures and views one after another, the whole sign-offs side by side (three at a time), the project's own checks of each, then a summary of the eight results, where only SIGNOFF PASS counts as a pass (189 minutes for three configurations in run 034, 194 in run 036; not yet run with four). `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time, and `SIGNOFF_RECORD_1500=--record` records release 1.2 alone. `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` and `signoff-1.3` run one configuration |
+| `make signoff` | All four configurations from a clean checkout: the four layouts, their pictures and views one after another, the whole sign-offs side by side (three at a time), the project's own checks of each, then a summary of the eight results, where only SIGNOFF PASS counts as a pass (189 minutes for three configurations in run 034, 194 in run 036; 272 minutes for four in run 040 with `SIGNOFF_PARALLEL=4 ROUTE_SIGNOFF_JOBS=3` and 24 GB of swap, before release 1.3's except list; 127 minutes for four in run 042 with `SIGNOFF_PARALLEL=2 ROUTE_SIGNOFF_JOBS=7` on a faster machine, every configuration SIGNOFF PASS). `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time, and `SIGNOFF_RECORD_1500=--record` records release 1.2 alone. `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` and `signoff-1.3` run one configuration |
 | `make signoff-1500-release` | The release bars of release 1.2 |
 | `make signoff-release` | The release bars of release 1.0 |
 | `make signoff-eco1-release` | The release bars of release 1.1 |
@@ -321,17 +327,6 @@ A stage reruns only when the content of its inputs changes. The stages are
 described in the layout flow document (Sagamore-PRX layout flow).
 
 ## Open items
-
-- Frozen M1 of release 1.3 (sign-off item, `tb/pending`, reason beginning
-  'tool:'): sign-off's frozen check compares via instances and counts each
-  new VIA12 on a cell's M1 pin as an M1 change (83 in run 039). Every
-  connection to an ASAP7 pin needs a VIA12, and its M1 enclosure lies
-  inside the pin, so no ECO that connects a spare can pass that item. The
-  project's own check stands in: `make eco1-1500-masks` takes the XOR of
-  M1 between the GDS of releases 1.2 and 1.3, which is empty, and fails on
-  release 1.1's GDS against release 1.2's (run 038). M6 to M9 and V5 to V8
-  pass sign-off's check. With this item open, release 1.3 gets SIGNOFF OPEN
-  at best, and its release bars cannot pass.
 
 - RC fit (own check, `tb/pending`): 53.3% of the nets over 20 um on
   the release 1.1 layout (51.4% on release 1.0, 51.6% on release 1.2,
@@ -359,12 +354,15 @@ described in the layout flow document (Sagamore-PRX layout flow).
 
 Weaknesses found and left as they are:
 
-- Release 1.3's whole sign-off (run 039) ran without `--record`, so its
-  record check failed for want of a row. A `--record` run of the checks
-  that give the recorded figures followed (run 039, Recorded figures), but
-  no whole run, so release 1.3 has no sign-off run that is free of that
-  error. Its release bars and `make signoff` with four configurations were
-  not run.
+- Release 1.3's frozen check passes M1 with 83 nets in its except list
+  (run 041): the ECO adds or removes 237 VIA12 cuts on cell pins on them,
+  which the check counts as M1 changes. The list lets any change of those
+  nets on a frozen layer pass with a note, so on those nets M1 rests on
+  the project's GDS XOR (`make eco1-1500-masks`, empty in runs 038 and
+  041), and M6 to M9 and V5 to V8 on the notes of each run, which show an
+  allowance on M1 alone. `make frozen-except-eco1-1500` writes the list
+  from the DEF files; sign-off fails a listed name that matches no change
+  (seen with six such names in run 041).
 - A tap one `gclk` edge late, the bit taken from a flop behind the
   credit check, passes the patched bench (a probe, run 040). A read may
   return the value of any `gclk` edge between its request and its
@@ -374,7 +372,7 @@ Weaknesses found and left as they are:
 - eqcheck did not decide release 1.3's routed netlist against the patched
   RTL (exit 2 after 957 s, and after 2,475 s from reset, with nine compare
   points of the response register open), so the project has no proof of
-  its own there. Sign-off's equivalence check proves it (run 039).
+  its own there. Sign-off's equivalence check proves it (runs 039 and 041).
 - Synthesis of the patch takes its arrivals from `eco/prx_credit_patch.sdc`,
   where the word 7 decode is given 480 ps against its 263 ps so that the
   decode lands next to the outputs. That figure steers the structure and is
@@ -393,8 +391,14 @@ Weaknesses found and left as they are:
   flow's clock report flags a register outside 30 ps but does not stop.
 - The three sign-offs of `make signoff` side by side needed about 56 GB
   (runs 034 and 036 added 16 GB of swap on the 48 GB machine, and up to
-  9 GB of it was in use). Without swap, set `SIGNOFF_PARALLEL=2`.
-- CI takes 30 to 43 minutes against its aim of 30 (34 minutes 39 seconds
+  9 GB of it was in use), and four side by side with three jobs each
+  62.8 GB (run 040, with 24 GB of swap). Two side by side with seven
+  jobs each needed up to 45.6 GB and 123 MB of swap (run 042). Without
+  swap, set `SIGNOFF_PARALLEL=2`.
+- CI takes 12 to 43 minutes against its aim of 30 (12 minutes 18
+  seconds on a clean clone of commit 7dd89ea in run 042, on a new machine
+  where every step took about half its earlier time; 25 minutes 6 seconds
+  on a clean clone of commit 0018d95 in run 040, 34 minutes 39 seconds
   in run 036, 29 minutes 41 seconds for commit 221cb98, 34 minutes 14
   seconds for commit 47f54b1, 42 minutes 46 seconds for commit a92555d);
   the routed layout checks are its longest step. The last three commits
