@@ -34,6 +34,9 @@ Both resets must be asserted together at power-up. ``grst_n`` must be held for
 at least four ``gclk`` cycles and ``rrst_n`` for at least four ``rclk``
 cycles.
 
+``gclk`` and ``rclk`` may each be stopped. A register access then completes
+once both run.
+
 When each reset ends
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -96,7 +99,8 @@ There are eight source ports, ``s`` = 0 to 7, one for each geometry engine.
      - Description
    * - ``src{s}_valid``
      - in
-     - A beat is offered.
+     - A beat is offered. The source may drop ``src{s}_valid`` before the
+       beat is taken.
    * - ``src{s}_ready``
      - out
      - The port takes the beat. A beat transfers on a ``gclk`` edge at which
@@ -157,8 +161,8 @@ header.
 
 Tokens are 16 bits and wrap from 0xFFFF to 0. Across all sources the tokens
 must be consecutive, and within one source they must increase. A source may
-send a token that lies far ahead of the window, and it then waits (see
-Admission).
+send a token up to 65,407 (2^16 - 129) ahead of the oldest drain pointer, and
+it then waits (see Admission).
 
 The sources share ``grst_n`` with this block, so no half primitive survives a
 reset on either side.
@@ -296,7 +300,8 @@ as usual.
      - ``STATUS``
      - RO
      - 1
-     - Bit 0 ``IDLE``: no primitive is anywhere in the block.
+     - Bit 0 ``IDLE``: no primitive, nor the attribute beat of one, is
+       anywhere in the block.
    * - 0x008
      - ``WINDOW_SIZE``
      - RW
@@ -485,6 +490,9 @@ the map, ``BASE_TOKEN``, ``RAS_CREDITS`` and ``WINDOW_SIZE``, and then set
 ``ENABLE``. The first token sent must be ``BASE_TOKEN``, or follow it within
 the window.
 
+To reprogram, first stop the geometry engines where no token below the last
+one that they sent is missing, and then clear ``ENABLE``.
+
 Ownership
 ~~~~~~~~~
 
@@ -597,8 +605,9 @@ Requests that meet
    * - ``WINDOW_SIZE`` write during traffic
      - Applies to later admissions
    * - ``CONTROL.ENABLE`` cleared during traffic
-     - Each source port stops after the primitive that it is taking, and the
-       rest drains
+     - Each source port stops after the primitive that it is taking. Tokens
+       drain up to the first token that no source has taken, and later ones
+       wait, with ``STATUS.IDLE`` at 0, until ``ENABLE`` is set again.
    * - Two sources with the same token in one cycle
      - Lowest source admitted, others dropped with ``DUP_TOKEN``
    * - Two rasters granting the same source in one cycle

@@ -148,7 +148,8 @@ Resets during an access
        reset value, and the write is not repeated.
    * - ``rrst_n`` asserted
      - ``reg_ack`` falls at once, because it is gated by the reset after its
-       flop. The request falls at the next ``rclk`` edge. The ``gclk`` side
+       flop. The request falls at once, because ``rrst_n`` clears it
+       asynchronously. The ``gclk`` side
        either has carried out the access, will still carry it out from the
        unchanged holding registers, or never sees it. A write therefore takes
        full effect or none.
