@@ -24,10 +24,14 @@ it low.
      - Clock
      - Reset
      - Function
+   * - ``req_open``
+     - ``rclk``
+     - ``rrst_n``, to 0, synchronous
+     - Access in progress, 1 from acceptance until the acknowledge is seen
    * - ``req_level``
      - ``rclk``
      - ``rrst_n``, to 0, asynchronous
-     - Request, 1 from acceptance until the acknowledge is seen
+     - Request to ``gclk``, set and cleared with ``req_open``
    * - ``hold_write``, ``hold_addr``, ``hold_wdata``
      - ``rclk``
      - none
@@ -43,18 +47,19 @@ it low.
    * - ``response``
      - ``gclk``
      - none
-     - Read data, loaded only when a read is carried out
+     - Read data, loaded in every cycle in which a read waits for its
+       acknowledge
    * - ``u_ack_sync``
      - ``rclk``
      - ``rrst_n``, to 1
      - Two-flop synchronizer of ``ack``
    * - ``reg_rdata``
-     - ``rclk``
+     - ``rclk``, through ``u_rdata_gate``
      - none
      - Loaded from ``response`` (0 for a write) in the cycle that raises
        ``reg_ack``
 
-The ``rclk`` side has three states, given by ``req_level`` and the
+The ``rclk`` side has three states, given by ``req_open`` and the
 synchronized acknowledge. The port is free when both are 0, waits for the
 ``gclk`` side while the request is 1, and drains while only the acknowledge is
 1. No separate state register is needed.
@@ -97,7 +102,18 @@ slower ``gclk`` adds ``rclk`` cycles.
 Registers without reset
 -----------------------
 
-Every other register resets synchronously with the reset of its domain.
+Every other register resets synchronously with the reset of its domain. Each
+reset is asserted asynchronously, and its net reaches its loads at different
+times, so registers that must agree never sample it separately. On ``gclk``,
+``ack`` alone samples ``grst_n`` for the handshake. ``response`` loads in every
+cycle in which a read waits, without ``grst_n``, so whichever side of an edge
+``ack`` sees the reset on, the read that it acknowledges is loaded. On
+``rclk`` the holding registers load from ``req_open`` and the synchronized
+acknowledge, which change only at ``rclk`` edges. ``reg_rdata`` must not load
+once ``rrst_n`` is asserted, so its load follows ``req_level``, which the
+reset clears at once. It is clocked through a clock gate of its own
+(``u_rdata_gate``), whose latch is the one element that samples that load, so
+the 32 flops take the word whole or keep theirs.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +136,8 @@ Every other register resets synchronously with the reset of its domain.
      - A read whose acknowledge is crossing back when ``gclk`` is reset still
        completes with the data read before the reset.
    * - ``reg_rdata``
-     - It is defined only in the cycle in which ``reg_ack`` is 1.
+     - It keeps its value until the next ``reg_ack``, also through either
+       reset.
 
 The acknowledge synchronizer resets to 1 rather than 0. After an ``rclk``
 reset the port therefore starts out draining, and accepts a request only once
@@ -141,7 +158,10 @@ Resets during an access
      - What the port does
    * - ``grst_n`` asserted before the access is carried out
      - The request waits. The access is carried out in the first ``gclk``
-       cycle after the reset ends, and is acknowledged as usual.
+       cycle after the reset ends, and is acknowledged as usual. A reset
+       that falls just before the edge that would carry out the access may
+       not be seen there, and the access is then carried out at that edge
+       with the values from before the reset.
    * - ``grst_n`` asserted after the access is carried out
      - The acknowledge stays high, so the access completes. A read returns
        the value read before the reset. A written register then takes its
@@ -152,7 +172,7 @@ Resets during an access
        asynchronously. The ``gclk`` side
        either has carried out the access, will still carry it out from the
        unchanged holding registers, or never sees it. A write therefore takes
-       full effect or none.
+       full effect or none. ``reg_rdata`` keeps its value.
    * - First access after ``rrst_n`` ends
      - The request can be raised in the first cycle. It is accepted when the
        synchronized acknowledge reads 0, two ``rclk`` edges after the
@@ -212,7 +232,8 @@ Unit tests
 
 Run ``tests/unit/regs_run.sh``. It builds the testbenches with Verilator into
 ``build/unit-regs/`` and runs the port testbench at ``MAP_PERIOD`` 16 (five
-seeds), 8 and 4 (two seeds each), and the wrapper testbench once. It then
+seeds), 8 and 4 (two seeds each), the reset skew testbench (three seeds) and
+the wrapper testbench once. It then
 checks line and branch coverage of ``prx_regs``, ``prx_sync`` and
 ``prx_reset_sync`` against a 90% goal. Each seed moves the phase of ``rclk``
 against ``gclk``. ``tests/unit/regs_mutants.py`` builds the testbenches with
@@ -254,6 +275,10 @@ not detect.
    * - ``rclk`` reset while ``gclk`` is stopped with an acknowledge pending
      - The first access after the reset waits for ``gclk`` and returns its
        own data
+   * - ``rclk`` reset with a new request held before the carry
+     - ``gclk`` stopped once the request has crossed, the reset asserted
+       while ``reg_req`` stays 1 with new data; the abandoned write takes
+       its own value
    * - Back-to-back accesses and 400 random accesses
      - Read data against a model of the registers
 
@@ -262,30 +287,63 @@ cycle, that each acknowledged access was carried out exactly once, and that
 no acknowledge rises during a ``gclk`` reset. It stops with a failure after
 500 us of simulated time, so a hang fails rather than stalls.
 
+A zero-delay simulation shows every register taking a reset at once, so the
+reset skew testbench (``regs_reset_edge_tb``) models the skew instead. It
+runs copies of the port side by side with the same accesses: in copy A the
+reset pin falls 20 ps before the edge that carries out (``gclk``) or
+completes (``rclk``) a read, in copy B 20 ps after it. Right after the edge
+it builds mixed copies, each taking every element that samples the reset on
+its own from A or from B, and runs them on. On ``gclk`` these are ``ack``
+and each bit of ``response``, in 32 mixes. The read must complete once,
+with ``DRAIN_PTR3``'s value from before the reset or after it, never the
+previous read's word or a mix. On ``rclk`` the gate's latch takes
+``reg_rdata`` whole from A or B, in 16 mixes; ``reg_rdata`` must be whole,
+and in copy A, where no ``reg_ack`` comes, it must keep the old word. With
+``+define+RTL_BEFORE_MEND`` the testbench models the register port as it
+was before each reset had one sampler (each bit of ``response``,
+``reg_rdata`` and the holding registers sampling on its own), and
+``regs_run.sh edge FOLDER`` runs it on the RTL of another folder. On the RTL
+of commit a8f5f9d it fails in 20 mixes of each of three seeds, for example
+``DRAIN_PTR3 read gave 0x00000080, not 0x00003c5a or 0``; on the current RTL
+it passes. The testbench states which elements sample the reset, through
+the define; it does not derive them from the design.
+
 .. list-table:: Results of ``tests/unit/regs_run.sh``
    :header-rows: 1
 
    * - Item
      - Result
    * - Port testbench, ``MAP_PERIOD`` 16, 8 and 4, nine runs
-     - All pass, 836 accesses accepted and carried out in each run
+     - All pass
+   * - Reset skew testbench, three seeds
+     - All pass: on ``gclk`` 16 of 32 mixes complete with the value from
+       before the reset and 16 with the value after it, and on ``rclk``
+       ``reg_rdata`` keeps the old word in 8 of 16 and takes the new word
+       in 8
    * - Wrapper testbench
      - Pass
    * - ``prx_regs`` line and branch coverage
-     - 57 of 57 lines, 195 of 195 branches
+     - 90 of 90 lines, 183 of 183 branches
    * - ``prx_sync`` branch coverage
      - 25 of 25, with the three reset branches of the request synchronizer
        waived because its reset is tied off
-   * - ``prx_reset_sync`` branch coverage
-     - 17 of 18 (``test_mode`` is 1 only in the wrapper testbench's instance)
+   * - ``prx_reset_sync`` line and branch coverage
+     - 2 of 2 lines, 14 of 14 branches
 
-``tests/unit/regs_mutants.py`` applies 34 faults, one at a time. A fault in
+``tests/unit/regs_mutants.py`` applies 37 faults, one at a time. A fault in
 ``prx_regs`` that survives at ``MAP_PERIOD`` 16 is run again at 4. Every
 fault is detected except one, which no test can detect. Loading ``response``
 on writes as well as reads is not visible at the ports, because the read in
 flight is always captured on ``rclk`` before another access is carried out,
 and a write returns 0 through ``hold_write``. This equivalence rests on the
-reasoning given here and has not been proved formally.
+reasoning given here and has not been proved formally. Three faults put a
+reset back on a second sampler: ``response`` loaded only when an access is
+carried out, ``reg_rdata`` loaded by a plain ``rclk`` enable, and the
+holding registers loaded from ``req_level``. The first two are detected by
+the reset skew testbench, and the third by the held-request test of the port
+testbench. The skew testbench cannot tell the clock gate of ``reg_rdata``
+from a plain enable of the same signal, since both act alike without delays;
+that the gate's latch alone samples the load rests on the design.
 
 The port testbench was also run in a four-state simulator from an unknown
 start state (seeds 1 to 5) and passes there. That run is not part of the

@@ -153,6 +153,11 @@ this cycle's pulse, so ``RAS_CREDITS`` reaches no path of the drain loop. The
 compare leaves out a start in the same cycle, which is safe because the cycle
 after a start cannot start.
 
+A credit pulse that finds the count at 0 is a protocol error, and the count
+wraps. It sets ``credit_error``, which only the reset clears and which holds
+the registered compare at 0, so the port starts nothing more. The count alone
+would pass the compare again after enough further pulses.
+
 A raster that returns each credit in the cycle in which it sees the beat keeps
 a raster running at one beat per cycle with four beats outstanding before each
 start, so a ``RAS_CREDITS`` of 8 allows up to two more cycles of credit delay
@@ -284,6 +289,23 @@ edge.
      - Reset while a beat is on the port and marks sit in groups whose clock
        gates are closed, then a new stream from token 0
      - none
+   * - ``stray_credit``
+     - From reset with nothing sent, 1 to 256 credit pulses in a row (14
+       counts, each after its own reset), then owned primitives; the port
+       must start none and its credit check must stay 0 until the next
+       reset, and deliver again after it. Run with the RTL's assertions off,
+       since one of them flags the stray pulse itself
+     - none
+   * - ``stray_credit_asserted``
+     - As ``stray_credit`` with the assertions on: only the stray-pulse
+       assertion may fire, once for each pulse that finds the count at 0
+     - none
+   * - ``credits_write``
+     - Beats held by the raster (12 or 6), then ``RAS_CREDITS`` changed while
+       idle (12 to 20, 12 to 6, 12 to 7, and three changes that leave the
+       check as it was); no assertion may fire, and the outstanding beats
+       never exceed the new limit afterwards
+     - none
 
 The window bench checks the base, limit and size against a direct search for
 the oldest pointer. It covers one raster stalled at 0xFFF0 while the others
@@ -293,4 +315,10 @@ read data holds between reads, and that a shift with random enables and
 addresses neither writes the macro nor changes its read data.
 
 The script also builds a list of mutants of the three units and of the clock
-gate, and each one must make a bench fail.
+gate, and each one must make a bench fail. ``--rtl DIR`` runs the benches on
+the design files of another folder, and ``--scenario NAME`` runs only the
+scenarios named. The slot memory wrapper bench (``rob_sram_tb``) no longer
+builds, since the wrapper took ``rst_n`` and ``test_mode`` ports that the
+bench does not declare, and the two mutants of its shift gating no longer
+match the wrapper's text, so the script ends with five failures. Both are
+listed misses.

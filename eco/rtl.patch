@@ -72,7 +72,7 @@
      .idle        (rob_idle[7]),
      .ras_valid   (ras_valid[7]),
      .ras_data    (ras_data[7]),
-@@ -694,6 +703,7 @@
+@@ -695,6 +704,7 @@
      .map_rdata   (map_rdata),
      .idle        (idle),
      .drain_ptr   (drain_ptr),
@@ -82,7 +82,7 @@
    );
 --- a/rtl/prx_regs.sv
 +++ b/rtl/prx_regs.sv
-@@ -30,6 +30,7 @@
+@@ -33,6 +33,7 @@
  
    input  logic         idle,
    input  logic [127:0] drain_ptr,
@@ -90,7 +90,7 @@
    input  logic [7:0]   drop_dup,
    input  logic [7:0]   drop_late
  );
-@@ -44,6 +45,7 @@
+@@ -47,6 +48,7 @@
    localparam logic [9:0] ADDR_RAS_CREDITS = 10'h004;
    localparam logic [9:0] ADDR_ERROR       = 10'h005;
    localparam logic [9:0] ADDR_MAP_PERIOD  = 10'h006;
@@ -98,7 +98,7 @@
    localparam logic [6:0] PAGE_DRAIN_PTR   = 7'b0000001;
    localparam logic [4:0] PAGE_MAP         = 5'b00010;
  
-@@ -243,6 +245,7 @@
+@@ -271,6 +273,7 @@
        ADDR_RAS_CREDITS: read_data[5:0]  = ras_credits;
        ADDR_ERROR:       read_data[15:0] = {drop_source, 4'b0, error_flags};
        ADDR_MAP_PERIOD:  read_data[4:0]  = 5'(MAP_PERIOD);
@@ -116,7 +116,7 @@
    output logic         idle,
    output logic         ras_valid,
    output logic [127:0] ras_data,
-@@ -290,6 +291,9 @@
+@@ -298,6 +299,9 @@
      end
    end
  

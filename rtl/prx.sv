@@ -676,6 +676,7 @@ module prx #(
     .rclk        (rclk),
     .rrst_n      (rrst_sync_n),
     .gclk        (gclk),
+    .scan_en     (scan_en),
     .grst_n      (grst_sync_n),
     .reg_req     (reg_req),
     .reg_write   (reg_write),

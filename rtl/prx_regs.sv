@@ -4,8 +4,11 @@ module prx_regs #(
   parameter int MAP_PERIOD = 16
 ) (
   input  logic         rclk,
+  // verilator lint_off SYNCASYNCNET
   input  logic         rrst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic         gclk,
+  input  logic         scan_en,
   input  logic         grst_n,
 
   input  logic         reg_req,
@@ -50,10 +53,12 @@ module prx_regs #(
   // rclk side
 
   logic        req_level;
+  logic        req_open;
   logic        ack_pulse;
   logic        ack_sync;
   logic        accept;
   logic        done;
+  logic        rdata_clock;
   logic        hold_write;
   logic [9:0]  hold_addr;
   logic [31:0] hold_wdata;
@@ -74,11 +79,25 @@ module prx_regs #(
     .q     (ack_sync)
   );
 
-  // The port is free once the acknowledge of the last access has dropped
-  assign accept = reg_req & ~req_level & ~ack_sync;
-  assign done   = req_level & ack_sync;
+  // Track the access on rclk edges
+  // The holding registers keep their values through rrst_n, so their load
+  // comes from this copy of the request, which the reset clears at an edge. A
+  // load that the reset changed between edges could take part of a word.
+  always_ff @(posedge rclk) begin
+    if (!rrst_n) begin
+      req_open <= 1'b0;
+    end else if (done) begin
+      req_open <= 1'b0;
+    end else if (accept) begin
+      req_open <= 1'b1;
+    end
+  end
 
-  // Raise the request, drop it with the acknowledge
+  // The port is free once the acknowledge of the last access has dropped
+  assign accept = reg_req & ~req_open & ~ack_sync;
+  assign done   = req_open & ack_sync;
+
+  // Raise the request for gclk, drop it with the acknowledge
   // The request level clears asynchronously, because it powers up at random
   // and gclk may leave reset before rclk has run: a synchronous clear would
   // let the gclk side carry out a random access in that window.
@@ -111,11 +130,20 @@ module prx_regs #(
   end
 
   // Capture read data with the acknowledge
-  // No reset: it is read only while reg_ack is 1.
-  always_ff @(posedge rclk) begin
-    if (done) begin
-      reg_rdata <= hold_write ? 32'b0 : response;
-    end
+  // No reset: it keeps its value until the next acknowledge, also through
+  // rrst_n. A reset asserted before the edge must stop the load, so the load
+  // follows req_level, which the reset clears at any phase of rclk. The gate's
+  // latch alone samples it, so the word is taken whole or not at all.
+  prx_clock_gate u_rdata_gate (
+    .clk       (rclk),
+    .enable    (req_level & ack_sync),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    reg_rdata <= hold_write ? 32'b0 : response;
   end
 
   // Drop the acknowledge as soon as the reset arrives
@@ -247,10 +275,13 @@ module prx_regs #(
     endcase
   end
 
-  // Load the response for a read
-  // No reset: a read crossing back keeps its data through a gclk reset.
+  // Load the response in every cycle in which a read waits
+  // No reset: a read crossing back keeps its data through a gclk reset. The
+  // load leaves grst_n out, because grst_n asserts at any phase of gclk and
+  // reaches ack and this register at different times. Whichever side of an
+  // edge ack sees the reset on, the read that it acknowledges is loaded.
   always_ff @(posedge gclk) begin
-    if (carry && !hold_write) begin
+    if (req_sync && !ack && !hold_write) begin
       response <= read_data;
     end
   end

@@ -71,6 +71,8 @@ module prx_rob (
   logic [5:0]   outstanding;
   logic [5:0]   outstanding_left;
   logic         credit_pulse;
+  logic         credit_stray;
+  logic         credit_error;
 
   logic         read_request;
   logic [6:0]   read_slot;
@@ -278,15 +280,21 @@ module prx_rob (
   assign outstanding_left = outstanding - {5'b00000, credit_pulse};
   assign can_start = credit_ok & ~read_request;
 
+  // Stop the port on a credit with no beat outstanding
+  // The count has wrapped then, so only grst_n starts the port again.
+  assign credit_stray = credit_pulse & (outstanding == '0);
+
   // Compare against the credit limit a cycle ahead. The compare leaves out this
   // cycle's start, because the cycle after a start cannot start again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
+      credit_error <= 1'b0;
       credit_ok <= 1'b1;
     end else begin
       outstanding <= start ? outstanding_left + 6'd2 : outstanding_left;
-      credit_ok <= {1'b0, outstanding_left} + 7'd2 <= {1'b0, ras_credits};
+      credit_error <= credit_error | credit_stray;
+      credit_ok <= ({1'b0, outstanding_left} + 7'd2 <= {1'b0, ras_credits}) & ~credit_error;
     end
   end
 
@@ -398,7 +406,9 @@ module prx_rob (
     near_ready == {slot_ready[{group_plus1, 3'b000} +: 8], slot_ready[{group, 3'b000} +: 8]});
   assert property (@(posedge clk) disable iff (!rst_n) (stop_index + {3'd0, start} >= 4'd8) == carry);
   assert property (@(posedge clk) disable iff (!rst_n) !(credit_pulse && outstanding == '0));
+  // A RAS_CREDITS write changes the compare only from the cycle after it
   assert property (@(posedge clk) disable iff (!rst_n)
-    !read_request |-> credit_ok == ({1'b0, outstanding} + 7'd2 <= {1'b0, ras_credits}));
+    !read_request && $stable(ras_credits)
+      |-> credit_ok == (({1'b0, outstanding} + 7'd2 <= {1'b0, ras_credits}) && !credit_error));
 
 endmodule

@@ -61,8 +61,28 @@ Changes after the freeze
      - The level powered up at random and was cleared only by an ``rclk``
        edge, so ``grst_n`` could not be released first.
      - The same commit
+   * - The register port's ``response`` loads in every cycle in which a read
+       waits, without ``grst_n``; its holding registers load from a copy of
+       the request that ``rrst_n`` clears at an ``rclk`` edge; ``reg_rdata``
+       loads through a clock gate of its own
+     - Registers without reset that keep their values through a reset took
+       the asynchronously asserted reset as a load-enable term beside
+       another register that samples it, so a read meeting ``grst_n`` at its
+       carry edge could be acknowledged with the previous read's data, and
+       an ``rrst_n`` at the completing edge could load part of ``reg_rdata``.
+     - "Register port and raster credits: one sampler of each reset in the
+       handshake, sticky stop after a stray credit, credit assertion across
+       a RAS_CREDITS write"
+   * - Each ROB's credit check stays 0 after a credit pulse with no beat
+       outstanding, until ``grst_n``; its credit assertion leaves out the
+       cycle after ``RAS_CREDITS`` changes
+     - The wrapped count let stray pulses start a stopped port again, against
+       the interface guide, and the assertion failed on a legal
+       ``RAS_CREDITS`` write.
+     - The same commit
 
-Both changes keep the twelve testbench runs passing. Synthesis warns that a
+The first two changes keep the twelve testbench runs passing, as do the
+last two (releases 1.4 and 1.5). Synthesis warns that a
 change of ``test_mode`` reaches the request level's asynchronous clear by
 two paths through the reset select, so a glitch can clear it. ``test_mode``
 changes only while the clocks are held, between test and functional use, so

@@ -101,7 +101,7 @@ reason = "held from the access's acceptance until its acknowledge has dropped; g
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response"]
-reason = "loaded before the acknowledge rises and held until the request drops; rclk captures it only when the synchronized acknowledge arrives"
+reason = "loaded at the gclk edge that raises the acknowledge and held until the request drops; rclk captures it only when the synchronized acknowledge arrives"
 
 # Unread inputs and constant outputs
 [[allow]]

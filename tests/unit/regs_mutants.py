@@ -13,9 +13,9 @@ RTL = ROOT / "rtl"
 # Mutants that no test can detect, with the reason
 EQUIVALENT = {
     "response loaded on writes":
-        "the read in flight is captured on rclk before any other access is carried out, "
-        "and a write returns 0 through hold_write, so loading response on writes is not "
-        "visible at the ports",
+        "ack rises only at an edge at which response loads for a read, so the read in "
+        "flight always has its own data, and a write returns 0 through hold_write; loading "
+        "response on writes is not visible at the ports",
 }
 
 # (name, file, text, replacement)
@@ -33,11 +33,13 @@ MUTANTS = [
     ("reg_ack not forced by rclk reset", "prx_regs.sv",
      "assign reg_ack = ack_pulse & rrst_n;", "assign reg_ack = ack_pulse;"),
     ("accept while draining", "prx_regs.sv",
-     "assign accept = reg_req & ~req_level & ~ack_sync;", "assign accept = reg_req & ~req_level;"),
+     "assign accept = reg_req & ~req_open & ~ack_sync;", "assign accept = reg_req & ~req_open;"),
     ("done without a request", "prx_regs.sv",
-     "assign done   = req_level & ack_sync;", "assign done   = ack_sync;"),
+     "assign done   = req_open & ack_sync;", "assign done   = ack_sync;"),
     ("response loaded on writes", "prx_regs.sv",
-     "if (carry && !hold_write) begin", "if (carry) begin"),
+     "if (req_sync && !ack && !hold_write) begin", "if (req_sync && !ack) begin"),
+    ("response loaded only when carried out", "prx_regs.sv",
+     "if (req_sync && !ack && !hold_write) begin", "if (carry && !hold_write) begin"),
     ("write returns read data", "prx_regs.sv",
      "reg_rdata <= hold_write ? 32'b0 : response;", "reg_rdata <= response;"),
     ("window size 129 accepted", "prx_regs.sv",
@@ -92,23 +94,30 @@ MUTANTS = [
     ("reset released after one edge", "prx_reset_sync.sv",
      "sync_q    <= sync_meta;", "sync_q    <= 1'b1;"),
     ("test mode ignored", "prx_reset_sync.sv",
-     "assign rst_n = test_mode ? rst_n_async : sync_q;", "assign rst_n = sync_q;"),
+     ".A1(test_mode),", ".A1(1'b0),"),
+    ("read data loaded by done on rclk", "prx_regs.sv",
+     "always_ff @(posedge rdata_clock) begin", "always_ff @(posedge rclk) if (done) begin"),
+    ("holding registers loaded from the request level", "prx_regs.sv",
+     "assign accept = reg_req & ~req_open & ~ack_sync;", "assign accept = reg_req & ~req_level & ~ack_sync;"),
     ("gate closed in reset", "prx_clock_gate.sv",
      ".ENA  (enable | ~rst_n),", ".ENA  (enable),"),
 ]
 
 SOURCES = {
     "port": ["tests/unit/regs_port_tb.sv", "rtl/prx_regs.sv", "rtl/prx_sync.sv",
-             "rtl/prx_reset_sync.sv"],
+             "rtl/prx_reset_sync.sv", "rtl/prx_clock_gate.sv"],
     "port4": ["tests/unit/regs_port_tb.sv", "rtl/prx_regs.sv", "rtl/prx_sync.sv",
-              "rtl/prx_reset_sync.sv"],
+              "rtl/prx_reset_sync.sv", "rtl/prx_clock_gate.sv"],
+    "edge": ["tests/unit/regs_reset_edge_tb.sv", "rtl/prx_regs.sv", "rtl/prx_sync.sv",
+             "rtl/prx_reset_sync.sv", "rtl/prx_clock_gate.sv"],
     "wrappers": ["tests/unit/regs_wrappers_tb.sv", "rtl/prx_sync.sv", "rtl/prx_reset_sync.sv",
                  "rtl/prx_clock_gate.sv", "sim/ICGx1_ASAP7_75t_L.sv"],
 }
-TOPS = {"port": "regs_port_tb", "port4": "regs_port_tb", "wrappers": "regs_wrappers_tb"}
+TOPS = {"port": "regs_port_tb", "port4": "regs_port_tb", "wrappers": "regs_wrappers_tb",
+        "edge": "regs_reset_edge_tb"}
 PARAMETERS = {"port4": ["-GMAP_PERIOD=4"]}
 FLAGS = ["--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "--coverage-line",
-         "--coverage-toggle", "-CFLAGS", "-O0"]
+         "--coverage-toggle", "-CFLAGS", "-O0", "-y", str(ROOT / "sim")]
 
 
 def bench_passes(index, bench, file, text):
@@ -149,7 +158,7 @@ def main():
             broken += 1
             continue
         text = original.replace(old, new)
-        benches = ["port", "port4"] if file == "prx_regs.sv" else ["wrappers", "port"]
+        benches = ["port", "port4", "edge"] if file == "prx_regs.sv" else ["wrappers", "port", "edge"]
         verdicts = []
         for bench in benches:
             verdict = bench_passes(index, bench, file, text)

@@ -117,6 +117,7 @@ module regs_port_tb #(
     .rclk        (rclk),
     .rrst_n      (rrst_n),
     .gclk        (gclk),
+    .scan_en     (1'b0),
     .grst_n      (grst_n),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
@@ -702,6 +703,37 @@ module regs_port_tb #(
     if (rdata !== 32'd40) fail($sformatf("first read after the pause gave %0d", rdata));
   endtask
 
+  // rclk reset before the carry, with a new request held through it
+  // gclk is stopped after the request has crossed, so the write is still to
+  // be carried out when the reset asserts. A requester that is not reset keeps
+  // reg_req at 1 with new data. The holding registers must not take it, and
+  // the abandoned write is carried out in the reset with its own data.
+  task automatic test_rclk_reset_held();
+    $display("test: rclk reset with a new request held before the carry");
+    write(WINDOW_SIZE, 32'd90);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = WINDOW_SIZE;
+    reg_wdata = 32'd50;
+    @(posedge dut.req_sync);
+    gclk_run = 1'b0;
+    rclk_cycle();
+    #2000;
+    if (dut.ack || dut.ack_sync) fail("held request test: write carried out before the reset");
+    rrst_port_n = 1'b0;
+    #1;
+    reg_wdata = 32'd60;
+    repeat (2) rclk_cycle();
+    gclk_run = 1'b1;
+    repeat (2) rclk_cycle();
+    reg_req = 1'b0;
+    rclk_cycle();
+    rrst_port_n = 1'b1;
+    @(posedge rrst_n);
+    #1;
+    expect_read(WINDOW_SIZE, 32'd50);
+  endtask
+
   // Back-to-back accesses with reg_req held
   task automatic test_back_to_back();
     int cycles;
@@ -820,6 +852,7 @@ module regs_port_tb #(
     end
     test_rclk_reset_ack();
     test_gclk_stopped();
+    test_rclk_reset_held();
     test_back_to_back();
     test_random(400);
     $display("acknowledge latency %0d to %0d rclk cycles from the request cycle, resets included", latency_min, latency_max);

@@ -6,9 +6,26 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${REGS_OUT:-$root/build/unit-regs}
 seeds=${REGS_SEEDS:-5}
+
+# Run the reset skew bench alone on the register port before the reset skew
+# fix, which must fail it, with
+#   git archive a8f5f9d rtl | tar -x -C /tmp/before
+#   tests/unit/regs_run.sh edge /tmp/before/rtl
+edge_rtl=$root/rtl
+edge_options=()
+if [ "${1:-}" = edge ]; then
+  if [ $# -ne 2 ] || [ ! -f "$2/prx_regs.sv" ]; then
+    echo "FAIL usage: regs_run.sh edge RTL_FOLDER"
+    exit 1
+  fi
+  edge_rtl=$(cd "$2" && pwd)
+  edge_options=(+define+RTL_BEFORE_MEND)
+  out=${REGS_OUT:-$root/build/unit-regs-edge}
+fi
 mkdir -p "$out"
 
-rtl=("$root/rtl/prx_regs.sv" "$root/rtl/prx_sync.sv" "$root/rtl/prx_reset_sync.sv")
+rtl=("$root/rtl/prx_regs.sv" "$root/rtl/prx_sync.sv" "$root/rtl/prx_reset_sync.sv"
+     "$root/rtl/prx_clock_gate.sv")
 # Coverage is on in every build: without it this simulator version emits
 # C++ that does not compile for the fork inside the error test.
 vflags=(--binary --timing --assert -j 2 -Wno-fatal --x-assign unique --x-initial unique
@@ -33,7 +50,7 @@ run() {
   local log=$out/$dir.$(echo "$1" | tr -dc 'a-z0-9').log
   if "$out/$dir/V$top" "$@" > "$log" 2>&1 && grep -q "^PASS $top" "$log"; then
     echo "pass $dir $*"
-    grep -E '^(seed|accept to|access period|accesses)' "$log" | sed 's/^/  /' || true
+    grep -E '^(seed|accept to|access period|accesses|mixed states)' "$log" | sed 's/^/  /' || true
   else
     echo "FAIL $dir $* (see $log)"
     grep -m5 FAIL "$log" || tail -3 "$log"
@@ -41,11 +58,36 @@ run() {
   fi
 }
 
+# Reset skew bench
+# Its coverage stays out of the summary: its many copies of the port only
+# read, so their points would dilute the figures of the port bench.
+run_edge() {
+  build edge --top-module regs_reset_edge_tb "${edge_options[@]}" "$root/tests/unit/regs_reset_edge_tb.sv" \
+    "$edge_rtl/prx_regs.sv" "$edge_rtl/prx_sync.sv" "$edge_rtl/prx_reset_sync.sv" \
+    "$edge_rtl/prx_clock_gate.sv" || return 1
+  for seed in 1 2 3; do
+    run edge regs_reset_edge_tb +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 \
+      +verilator+coverage+file+"$out/edge.unmerged.$seed.dat"
+  done
+}
+
+if [ "${1:-}" = edge ]; then
+  echo "reset skew bench on $edge_rtl with ${edge_options[*]}"
+  run_edge || status=1
+  if [ $status -eq 0 ]; then
+    echo "PASS regs reset skew bench"
+  else
+    echo "FAIL regs reset skew bench"
+  fi
+  exit $status
+fi
+
 # Lint each module on its own
 for period in 16 8 4; do
   echo "lint prx_regs MAP_PERIOD $period"
   verilator --quiet --lint-only -Wall -GMAP_PERIOD=$period --top-module prx_regs \
-    "$root/rtl/prx_regs.sv" "$root/rtl/prx_sync.sv" || status=1
+    "$root/rtl/prx_regs.sv" "$root/rtl/prx_sync.sv" "$root/rtl/prx_clock_gate.sv" \
+    "$root/sim/ICGx1_ASAP7_75t_L.sv" || status=1
 done
 for module in prx_sync prx_reset_sync; do
   echo "lint $module"
@@ -79,7 +121,9 @@ for period in 8 4; do
   done
 done
 
-# Coverage of both benches together
+run_edge || exit 1
+
+# Coverage of the wrapper and port benches together
 echo "coverage"
 verilator_coverage --write "$out/coverage.dat" "$out"/*.coverage.*.dat
 rm -rf "$out/annotate"

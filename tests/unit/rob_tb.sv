@@ -4,6 +4,7 @@ module rob_tb;
 
   localparam int HUB_DELAY = 4;
   localparam int MAX_TOKENS = 65536;
+  localparam int STRAY_COUNTS [14] = '{1, 3, 31, 57, 58, 64, 65, 100, 121, 122, 128, 190, 254, 256};
 
   logic         clk;
   logic         rst_n;
@@ -44,6 +45,7 @@ module rob_tb;
   int      hold_period;
   int      errors;
   int      cycle;
+  bit      credit_hold;
 
   // Token stream
   logic [15:0] base;
@@ -57,6 +59,7 @@ module rob_tb;
   bit          beat_second;
   logic [15:0] pointer_seen [HUB_DELAY];
   int          admitted;
+  int          counted;
 
   // Raster side
   int          expect_offset;
@@ -76,6 +79,7 @@ module rob_tb;
   bit          m_mark_ready_valid;
   logic [6:0]  m_mark_ready_slot;
   bit          m_credit_pulse;
+  bit          m_credit_error;
   int          m_outstanding;
   bit          m_read_request;
   bit          m_read_valid;
@@ -128,6 +132,7 @@ module rob_tb;
       pointer_seen[index] = new_base;
     end
     admitted = 0;
+    counted = 0;
     expect_offset = 0;
     received_tokens = 0;
     in_primitive = 1'b0;
@@ -144,6 +149,7 @@ module rob_tb;
     m_mark_skip_valid = '0;
     m_mark_ready_valid = 1'b0;
     m_credit_pulse = 1'b0;
+    m_credit_error = 1'b0;
     m_outstanding = 0;
     m_read_request = 1'b0;
     m_read_valid = 1'b0;
@@ -184,7 +190,7 @@ module rob_tb;
     while (run < 8 && m_skipped[7'(m_pointer + 16'(run))]) begin
       run++;
     end
-    credit_ok = m_outstanding + 2 <= int'(ras_credits);
+    credit_ok = m_outstanding + 2 <= int'(ras_credits) && !m_credit_error;
     start = run < 8 && m_ready[7'(m_pointer + 16'(run))] && credit_ok && !m_read_request;
     for (int slot = 0; slot < 128; slot++) begin
       m_skipped[slot] = m_skipped[slot] | set_skip[slot];
@@ -199,7 +205,11 @@ module rob_tb;
     end else begin
       m_pointer = m_pointer + 16'(run) + 16'(start);
     end
-    m_outstanding = m_outstanding - int'(m_credit_pulse) + (start ? 2 : 0);
+    // Stop the port until reset on a credit with no beat outstanding
+    if (m_credit_pulse && m_outstanding == 0) begin
+      m_credit_error = 1'b1;
+    end
+    m_outstanding = (m_outstanding - int'(m_credit_pulse) + (start ? 2 : 0)) & 63;
     m_credit_pulse = a_ras_credit;
     m_ras_valid = m_read_valid | m_second_beat;
     m_second_beat = m_read_valid;
@@ -229,6 +239,9 @@ module rob_tb;
     end
     if (ras_valid !== (m_ras_valid & rst_n)) begin
       fail($sformatf("ras_valid %b, model %b", ras_valid, m_ras_valid));
+    end
+    if (rst_n && dut.read_request && int'(dut.outstanding) > int'(ras_credits)) begin
+      fail($sformatf("started with %0d beats outstanding over %0d credits", dut.outstanding, ras_credits));
     end
   endtask
 
@@ -274,7 +287,7 @@ module rob_tb;
       in_primitive = 1'b0;
     end
     ras_credit = 1'b0;
-    if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+    if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
       ras_credit = 1'b1;
       held_beats--;
@@ -436,11 +449,12 @@ module rob_tb;
     if (!idle) begin
       fail("not idle after the stream");
     end
-    for (int offset = 0; offset < token_count; offset++) begin
+    for (int offset = counted; offset < token_count; offset++) begin
       if (owned[offset]) begin
         received_tokens--;
       end
     end
+    counted = token_count;
     if (received_tokens != 0) begin
       fail($sformatf("%0d primitives missing or extra", received_tokens));
     end
@@ -493,6 +507,96 @@ module rob_tb;
     end
   endtask
 
+  // Send stray credits from reset, then offer owned primitives to a stopped port
+  task automatic stray_credit_case(int pulses);
+    int errors_before;
+    int beats_before;
+    int beats_stopped;
+    int credit_high;
+    errors_before = errors;
+    ras_credits = 6'd8;
+    hold_reset(3);
+    clear_stream(16'd0);
+    repeat (2) tick(1'b0);
+
+    // Hold ras_credit high with nothing sent
+    repeat (pulses) begin
+      ras_credit = 1'b1;
+      record_inputs();
+      tick(1'b0);
+    end
+
+    // Offer primitives until the pool is full
+    beats_before = beats_seen;
+    credit_high = 0;
+    owned_percent = 100;
+    token_count = 40;
+    repeat (300) begin
+      tick(1'b1);
+      if (dut.credit_ok !== 1'b0) begin
+        credit_high++;
+      end
+    end
+    beats_stopped = beats_seen - beats_before;
+    if (beats_stopped != 0) begin
+      fail($sformatf("port sent %0d beats after %0d stray credits", beats_stopped, pulses));
+    end
+    if (credit_high != 0) begin
+      fail($sformatf("credit check high for %0d cycles after %0d stray credits", credit_high, pulses));
+    end
+
+    // Expect normal delivery after the next reset
+    hold_reset(3);
+    clear_stream(16'd0);
+    repeat (2) tick(1'b0);
+    if (dut.credit_ok !== 1'b1) begin
+      fail($sformatf("credit check low after the reset that followed %0d stray credits", pulses));
+    end
+    owned_percent = 30;
+    token_count = 300;
+    run_stream(100000);
+    $display("rob_tb: %0d stray credits, %0d beats sent while stopped, credit check high %0d cycles, %0s", pulses,
+             beats_stopped, credit_high, errors == errors_before ? "ok" : "FAIL");
+  endtask
+
+  // Hold beats, write RAS_CREDITS while idle, then return the credits and send more
+  task automatic credits_write_case(int credits_before, int credits_after, int held);
+    int errors_before;
+    errors_before = errors;
+    ras_credits = 6'(credits_before);
+    hold_reset(3);
+    clear_stream(16'd0);
+    repeat (2) tick(1'b0);
+
+    // Send primitives with no credit returned
+    credit_hold = 1'b1;
+    owned_percent = 100;
+    token_count = held / 2;
+    run_stream(20000);
+    repeat (4) tick(1'b0);
+    if (held_beats != held || int'(dut.outstanding) != held || !idle) begin
+      fail($sformatf("%0d beats held, %0d outstanding, idle %b before the write, expected %0d held and idle",
+                     held_beats, dut.outstanding, idle, held));
+    end
+
+    // Write the new limit and let the credit check settle
+    ras_credits = 6'(credits_after);
+    record_inputs();
+    repeat (20) tick(1'b0);
+    if (dut.credit_ok !== (held + 2 <= credits_after)) begin
+      fail($sformatf("credit check %b with %0d held over %0d credits", dut.credit_ok, held, credits_after));
+    end
+
+    // Return the held credits while more primitives arrive
+    credit_hold = 1'b0;
+    owned_percent = 60;
+    credit_delay_max = 4;
+    token_count += 300;
+    run_stream(100000);
+    $display("rob_tb: RAS_CREDITS %0d to %0d with %0d beats held, %0s", credits_before, credits_after, held,
+             errors == errors_before ? "ok" : "FAIL");
+  endtask
+
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) begin
       scenario = "random";
@@ -515,6 +619,7 @@ module rob_tb;
     hold_end = 0;
     hold_period = 400;
     ras_credits = 6'd8;
+    credit_hold = 1'b0;
     errors = 0;
     cycle = 0;
     m_started = 0;
@@ -603,6 +708,20 @@ module rob_tb;
         credit_delay_max = 10;
         reset_in_traffic();
         run_stream(200000);
+      end
+      // Run with assertions off, because the design flags a stray credit itself
+      "stray_credit": begin
+        foreach (STRAY_COUNTS[index]) begin
+          stray_credit_case(STRAY_COUNTS[index]);
+        end
+      end
+      "credits_write": begin
+        credits_write_case(12, 20, 12);
+        credits_write_case(12, 6, 6);
+        credits_write_case(12, 7, 6);
+        credits_write_case(12, 20, 2);
+        credits_write_case(12, 4, 12);
+        credits_write_case(12, 8, 6);
       end
       default: begin
         fail($sformatf("unknown scenario %s", scenario));
