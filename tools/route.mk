@@ -134,28 +134,29 @@ $(PNR_DIR)/prx_overview.png: $(BUILD)/stamps/$(PNR_NAME)-picture-final.md5 flow/
 
 picture-final: $(PNR_DIR)/prx_routed.png $(PNR_DIR)/prx_overview.png
 
-# All four configurations from synthesis to GDS, each with its whole
-# sign-off and the project's own checks. The layouts are built one after
+# Both grades from synthesis to GDS, each with its whole sign-off and the
+# project's own checks: release 1.4 (the 1.35 GHz grade, make final and then
+# its ECO) and release 1.5 (the 1.5 GHz grade). The layouts are built one after
 # another, since two makes side by side would rewrite the same content stamps.
-# The sign-offs then run side by side, each in its own folder, since one after
-# another they take over five hours. With --record they run one at a time,
-# because each rewrites runs/signoff.csv. Every step runs even when an earlier
-# one fails, and the summary at the end gives each result.
+# The sign-offs then run side by side, each in its own folder. With --record
+# they run one at a time, because each rewrites runs/signoff.csv. Every step
+# runs even when an earlier one fails, and the summary at the end gives each
+# result.
 SIGNOFF_STATUS = $(BUILD)/signoff-status
-SIGNOFF_PARALLEL ?= $(if $(SIGNOFF_RECORD),1,3)
-SIGNOFF_STEPS := release-1.0 checks-1.0 release-1.1 checks-1.1 release-1.2 checks-1.2 release-1.3 checks-1.3
+SIGNOFF_PARALLEL ?= $(if $(SIGNOFF_RECORD),1,2)
+SIGNOFF_STEPS := release-1.4 checks-1.4 release-1.5 checks-1.5
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) signoff-layouts
-	-$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-run-1.0 signoff-run-1.1 signoff-run-1.2 signoff-run-1.3
+	-$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-run-1.4 signoff-run-1.5
 	$(MAKE) signoff-checks
 	@echo "signoff: results"
 	@for step in $(SIGNOFF_STEPS); do \
 	  printf '  %-12s %s\n' $$step "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo 'not run')"; done
-	@! grep -qv '^pass$$' $(SIGNOFF_STATUS)/* && test $$(ls $(SIGNOFF_STATUS) | wc -l) -eq 8
+	@! grep -qv '^pass$$' $(SIGNOFF_STATUS)/* && test $$(ls $(SIGNOFF_STATUS) | wc -l) -eq 4
 
-.PHONY: signoff-layouts signoff-run-1.0 signoff-run-1.1 signoff-run-1.2 signoff-run-1.3 signoff-checks signoff-1.2 signoff-1.3
+.PHONY: signoff-layouts signoff-run-1.4 signoff-run-1.5 signoff-checks signoff-1.4 signoff-1.5
 
 signoff-layouts:
 	@mkdir -p $(PNR_DIR)/logs $(SIGNOFF_STATUS)
@@ -164,7 +165,6 @@ signoff-layouts:
 	$(MAKE) eco1 picture-eco1 views-eco1
 	$(MAKE) synth-1500
 	$(MAKE) final-1500 picture-1500 views-1500 check-floorplan-1500
-	$(MAKE) eco1-1500 picture-eco1-1500 views-eco1-1500 eco1-1500-timing eco1-1500-masks
 
 # A run counts as a pass only with the verdict SIGNOFF PASS: SIGNOFF OPEN also
 # exits 0, with the failed items on the pending list.
@@ -174,62 +174,37 @@ define signoff_verdict
 	elif grep -q '^SIGNOFF OPEN' $(1); then echo open > $(SIGNOFF_STATUS)/$(2); else echo fail > $(SIGNOFF_STATUS)/$(2); fi
 endef
 
-signoff-run-1.0:
-	@mkdir -p $(PNR_DIR)/logs $(SIGNOFF_STATUS)
-	-set -o pipefail; $(SIGNOFF) run signoff/prx.toml -j $(ROUTE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(PNR_DIR)/logs/signoff.log
-	$(call signoff_verdict,$(PNR_DIR)/logs/signoff.log,release-1.0)
-
-signoff-run-1.1:
+signoff-run-1.4:
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) signoff-eco1
-	$(call signoff_verdict,$(ECO1_DIR)/logs/signoff.log,release-1.1)
+	$(call signoff_verdict,$(ECO1_DIR)/logs/signoff.log,release-1.4)
 
-signoff-run-1.2:
+signoff-run-1.5:
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) signoff-1500-run
-	$(call signoff_verdict,$(GRADE_DIR)/logs/signoff.log,release-1.2)
-
-signoff-run-1.3:
-	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) signoff-eco1-1500
-	$(call signoff_verdict,$(ECO13_DIR)/logs/signoff.log,release-1.3)
+	$(call signoff_verdict,$(GRADE_DIR)/logs/signoff.log,release-1.5)
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_STATUS)
-	if $(MAKE) checks CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.0; else echo fail > $(SIGNOFF_STATUS)/checks-1.0; fi
-	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.1; else echo fail > $(SIGNOFF_STATUS)/checks-1.1; fi
-	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.2; else echo fail > $(SIGNOFF_STATUS)/checks-1.2; fi
-	if $(MAKE) checks-eco1-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.3; else echo fail > $(SIGNOFF_STATUS)/checks-1.3; fi
+	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.4; else echo fail > $(SIGNOFF_STATUS)/checks-1.4; fi
+	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.5; else echo fail > $(SIGNOFF_STATUS)/checks-1.5; fi
 
-# Release 1.3: the ECO on release 1.2's layout
-signoff-1.3:
-	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) eco1-1500 picture-eco1-1500 views-eco1-1500 eco1-1500-timing eco1-1500-masks
-	$(MAKE) signoff-run-1.3
-	if $(MAKE) checks-eco1-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.3; else echo fail > $(SIGNOFF_STATUS)/checks-1.3; fi
-
-# Release 1.2: the 1.5 GHz grade alone
-signoff-1.2:
+# Release 1.5: the 1.5 GHz grade alone
+signoff-1.5:
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) synth-1500
 	$(MAKE) final-1500 picture-1500 views-1500 check-floorplan-1500
-	$(MAKE) signoff-run-1.2
-	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.2; else echo fail > $(SIGNOFF_STATUS)/checks-1.2; fi
+	$(MAKE) signoff-run-1.5
+	if $(MAKE) checks-1500 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.5; else echo fail > $(SIGNOFF_STATUS)/checks-1.5; fi
 
-# Release 1.0: the layout of the flow
-signoff-1.0:
+# Release 1.4: the layout of the flow and its ECO
+signoff-1.4:
 	@mkdir -p $(PNR_DIR)/logs $(SIGNOFF_STATUS)
 	$(MAKE) synth
 	$(MAKE) final picture-final views check-floorplan
-	$(MAKE) signoff-run-1.0
-	if $(MAKE) checks CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.0; else echo fail > $(SIGNOFF_STATUS)/checks-1.0; fi
-
-# Release 1.1: the ECO on release 1.0's layout
-signoff-1.1:
-	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) eco1 picture-eco1 views-eco1
-	$(MAKE) signoff-run-1.1
-	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.1; else echo fail > $(SIGNOFF_STATUS)/checks-1.1; fi
+	$(MAKE) signoff-run-1.4
+	if $(MAKE) checks-eco1 CHECKS_STRICT=1; then echo pass > $(SIGNOFF_STATUS)/checks-1.4; else echo fail > $(SIGNOFF_STATUS)/checks-1.4; fi
 
 # The release bars on the layout that make signoff built
 signoff-release:
