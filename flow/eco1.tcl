@@ -136,6 +136,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_hold_in_place $eco_hold_margin $eco_setup_margin $eco_hold_beyond
 unset_dont_use $tech(dont_use_hold)
 set_dont_use $sizing_dont_use
+
+# Mend slew and load after hold repair, since a hold cell can sit at the
+# driver of a long net to an SRAM input (an HB1xp67 drove 33 fF there with
+# 621 ps of slew, run 043).
+repair_design
 puts $summary "placed:  setup (slow) [format %.1f [worst_slack -max -corner slow]] ps,\
   hold (fast) [format %.1f [worst_slack -min -corner fast]] ps, before legalization and routing"
 

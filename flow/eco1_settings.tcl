@@ -19,7 +19,16 @@ set eco_clock_hold_uncertainty 8.0
 # for BUFx4, at 40 ps input slew and 10 fF). With INVx4, outputs whose
 # routes wind past the SRAM columns reached 108 to 124 ps at the pin, so the
 # drivers take INVx6, whose input adds 1.1 fF to the register's output.
-set eco_output_sizes {INVx1_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
+# Synthesis maps the output inverters to INVx1 or INVx2, and the choice moves
+# with the netlist, so each size below INVx4 takes INVx6 of its own Vt.
+set eco_output_sizes {
+  INVx1_ASAP7_75t_SL INVx6_ASAP7_75t_SL
+  INVx2_ASAP7_75t_SL INVx6_ASAP7_75t_SL
+  INVx3_ASAP7_75t_SL INVx6_ASAP7_75t_SL
+  INVx1_ASAP7_75t_L INVx6_ASAP7_75t_L
+  INVx2_ASAP7_75t_L INVx6_ASAP7_75t_L
+  INVx3_ASAP7_75t_L INVx6_ASAP7_75t_L
+}
 set eco_output_drivers {BUFx4_ASAP7_75t_L INVx4_ASAP7_75t_SL}
 
 # An output whose sized driver lies further than this from its pin gets a

@@ -54,9 +54,20 @@ def order_chain(run):
     domains = {}
     for flop in run:
         domains.setdefault(flop["clock"], []).append(flop)
-    ordered = [flop for clock in sorted(domains, key=lambda c: -len(domains[c])) for flop in domains[clock]]
+    clocks = sorted(domains, key=lambda c: -len(domains[c]))
+    ordered = [flop for clock in clocks for flop in domains[clock]]
     tail = ordered[-1]["clock"]
     ends = [i for i, flop in enumerate(ordered) if flop["clock"] == tail and not flop["sync_first"]]
+
+    # Put a last domain of possible first stages alone inside the first domain,
+    # between two lockup latches, so that the chain still starts in the first
+    # domain and ends in it
+    if not ends and len(clocks) > 1:
+        first = domains[clocks[0]]
+        half = len(first) // 2
+        ordered = first[:half] + [flop for clock in clocks[1:] for flop in domains[clock]] + first[half:]
+        tail = clocks[0]
+        ends = [i for i, flop in enumerate(ordered) if flop["clock"] == tail and not flop["sync_first"]]
     if not ends:
         raise SystemExit(f"chain of {len(ordered)} flops: no flop to end it that is not a synchronizer's first stage")
     last = ends[-1]
