@@ -64,7 +64,7 @@ fourstate-placed: scan-netlist $(CHECKS_CELLS)
 	set -o pipefail; $(CHECKS_SIM) -nospecify -f $(CHECKS_FOURSTATE)/placed.f --top fourstate_tb 2>&1 | tee $(CHECKS_FOURSTATE)/placed.log
 	@grep -q '^FOURSTATE PASS' $(CHECKS_FOURSTATE)/placed.log || { echo "fourstate: placed netlist run gave no pass line"; exit 1; }
 
-# The RTL with the reset of the register port's request level taken out must fail
+# The RTL with the reset of the register port's rclk request state taken out must fail
 fourstate-bad:
 	@rm -rf $(CHECKS_FOURSTATE)/bad
 	@mkdir -p $(CHECKS_FOURSTATE)/bad
