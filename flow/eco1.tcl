@@ -89,7 +89,8 @@ puts $summary "output drivers resized $output_sized"
 # outputs keep their tie buffers, but the release routed four of them round
 # the SRAM columns (ras1_side[24] through 237 um of wire for 35 um), since
 # their pins lie under the columns, where the core has no rows. A buffer by
-# the column routed no shorter, so those nets are only routed again.
+# the column routed no shorter, so those nets are routed again behind a
+# stronger buffer.
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -105,7 +106,16 @@ foreach bterm $outputs {
   set driver [net_driver [$bterm getNet]]
   set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   if {[sta::pin_sim_logic_value $driver_pin] in {0 1}} {
-    if {[get_property $port slew_max] > $eco_output_transition} { lappend detours [$bterm getNet] }
+    if {[get_property $port slew_max] > $eco_output_transition} {
+      lappend detours [$bterm getNet]
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] eq $place_port_buffer} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $eco_detour_buffer]
+        $inst setDoNotTouch $kept
+      }
+    }
     continue
   }
   lassign [centre $bterm] pin_x pin_y

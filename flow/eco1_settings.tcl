@@ -36,5 +36,10 @@ set eco_output_drivers {BUFx4_ASAP7_75t_L INVx4_ASAP7_75t_SL}
 set eco_port_distance 80.0
 
 # A constant output whose edge at the pin is slower than this is routed
-# again (ps)
-set eco_output_transition 100.0
+# again (ps), and its buffer takes the size below. The ECO times the port
+# without the specification's load, which the output check adds: there
+# ras0_side[27] read 96.3 ps, and 159.6 ps in the check, through 31.8 fF of
+# wire round the SRAM columns (run 044). The next constant output reads
+# 42.3 ps.
+set eco_output_transition 60.0
+set eco_detour_buffer BUFx8_ASAP7_75t_L
