@@ -21,7 +21,9 @@ endef
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-include $(wildcard tools/*.mk)
+# Release 1.3's metal-only ECO (tools/eco_1500.mk) is left out of the build:
+# the grade's layout now carries the credit status from its own synthesis.
+include $(filter-out tools/eco_1500.mk,$(wildcard tools/*.mk))
 include model/model.mk
 
 clean:
@@ -39,17 +41,16 @@ CI_NICE ?= nice -n 10
 
 .PHONY: ci ci-function ci-flow ci-early ci-route ci-routed ci-proofs ci-equivalence ci-final-def ci-routing ci-layout
 
-# The patched copy of release 1.3 is made first, since the function checks
-# run no make of their own beside the flow.
+# The grade's patched copy is made first, since the function checks run no
+# make of their own beside the flow.
 ci:
-	$(MAKE) eco1-1500-src
+	$(MAKE) src-1500
 	$(MAKE) -j2 ci-function ci-flow
 
 # Each step prints its wall time, so that the slowest can be found
 ci-function:
 	time $(CI_NICE) $(SIGNOFF) run signoff/prx.toml -j 4 --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
-	time $(CI_NICE) $(SIGNOFF) run signoff/prx_1500.toml --only lock,design --out $(BUILD)/signoff/ci-function-1500
-	time $(CI_NICE) $(SIGNOFF) run signoff/prx_1500_eco1.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/ci-function-eco1-1500
+	time $(CI_NICE) $(SIGNOFF) run signoff/prx_1500.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/ci-function-1500
 
 # The early sign-off reads the placement while the clock tree and routing go
 # on. No two steps that run make go side by side, because both would rewrite

@@ -1,18 +1,18 @@
 {
   "top": "prx",
   "files": [
-    "rtl/prx_clock_gate.sv",
-    "rtl/prx_sync.sv",
-    "rtl/prx_reset_sync.sv",
-    "rtl/prx_sram_128x64.sv",
-    "rtl/prx_src.sv",
-    "rtl/prx_own.sv",
-    "rtl/prx_hub.sv",
-    "rtl/prx_xbar.sv",
-    "rtl/prx_rob.sv",
-    "rtl/prx_window.sv",
-    "rtl/prx_regs.sv",
-    "rtl/prx.sv"
+    "build/1500/src/rtl/prx_clock_gate.sv",
+    "build/1500/src/rtl/prx_sync.sv",
+    "build/1500/src/rtl/prx_reset_sync.sv",
+    "build/1500/src/rtl/prx_sram_128x64.sv",
+    "build/1500/src/rtl/prx_src.sv",
+    "build/1500/src/rtl/prx_own.sv",
+    "build/1500/src/rtl/prx_hub.sv",
+    "build/1500/src/rtl/prx_xbar.sv",
+    "build/1500/src/rtl/prx_rob.sv",
+    "build/1500/src/rtl/prx_window.sv",
+    "build/1500/src/rtl/prx_regs.sv",
+    "build/1500/src/rtl/prx.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,7 +23,7 @@
   "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "prx_tb",
-    "files": ["tb/prx_model.sv", "tb/prx_tb.sv"],
+    "files": ["build/1500/src/tb/prx_model.sv", "build/1500/src/tb/prx_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -31,11 +31,11 @@
                  "+test=grst +scan_capture +verilator+rand+reset+1",
                  "+test=rrst +reset_order=grst_first +verilator+rand+reset+2 +verilator+seed+11",
                  "+test=registers", "+test=tokens",
-                 "+test=far_ahead", "+test=credits", "+test=disable",
+                 "+test=far_ahead", "+test=credits +credit_status", "+test=disable",
                  "+test=read_reset +reset_order=rrst_first +verilator+rand+reset+2 +verilator+seed+12"]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/prx_model.sv",
+  "model": "build/1500/src/tb/prx_model.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/pnr_1500.toml", "sdc": ["constraints/prx_1500_func.sdc"]},

@@ -331,9 +331,9 @@ as usual.
      - ``CREDIT_STATUS``
      - RO
      - 0x100
-     - Release 1.3 only (see Credit status). Bits 7:0 ``NO_CREDIT``, bit 8
-       ``PRESENT``. Releases 1.0 to 1.2 do not list this address, so it
-       reads 0 there.
+     - The 1.5 GHz grade from release 1.3 on (see Credit status). Bits 7:0
+       ``NO_CREDIT``, bit 8 ``PRESENT``. Releases 1.0, 1.1, 1.2 and 1.4 do
+       not list this address, so it reads 0 there.
    * - 0x020 + 4r
      - ``DRAIN_PTR{r}``
      - RO
@@ -429,8 +429,8 @@ the entry for tile (x, y) is ``(x mod 4) + 4 * (y mod 2)``.
 Credit status
 ~~~~~~~~~~~~~
 
-Release 1.3 adds ``CREDIT_STATUS``, so that you can tell why a raster port has
-stopped. When the block stops delivering, ``DRAIN_PTR{r}`` shows which raster
+The 1.5 GHz grade has ``CREDIT_STATUS`` from release 1.3 on (releases 1.3
+and 1.5), so that you can tell why a raster port has stopped. When the block stops delivering, ``DRAIN_PTR{r}`` shows which raster
 is behind, and ``NO_CREDIT`` shows whether that raster waits for credit from
 its raster engine or for a token from a source.
 
@@ -447,11 +447,14 @@ its raster engine or for a token from a source.
      - Bit r is the inverse of raster r's registered credit check. It is 1
        when, at the previous ``gclk`` edge, the port's outstanding beats after
        that edge's credit return, plus 2, exceeded ``RAS_CREDITS``. A
-       primitive that the port started in that same cycle is left out.
+       primitive that the port started in that same cycle is left out. After
+       a credit pulse with no beat outstanding the port starts nothing, and
+       the bit reads 1 until the next ``grst_n``, from the value after the
+       edge that follows the one that samples the pulse.
    * - 8
      - ``PRESENT``
      - 1
-     - Always 1 on release 1.3.
+     - Always 1 on releases 1.3 and 1.5.
    * - 31:9
      - Reserved
      - 0
@@ -476,8 +479,8 @@ raster is stalled for credit when two reads some microseconds apart both give
 1 in its bit and ``DRAIN_PTR{r}`` has not changed between them. A raster
 whose drain pointer stands still while its bit reads 0 waits for a token.
 
-Software tells the releases apart by ``PRESENT``. On releases 1.0 to 1.2,
-0x01C is an address that is not listed and reads 0.
+Software tells the releases apart by ``PRESENT``. On releases 1.0, 1.1, 1.2
+and 1.4, 0x01C is an address that is not listed and reads 0.
 
 Operation
 ---------

@@ -1,4 +1,5 @@
-# Sagamore-PRX sign-off configuration, release 1.0
+# Sagamore-PRX sign-off configuration, the 1.35 GHz grade's layout before
+# the ECO of release 1.4
 
 include = ["signoff/prx.settings.toml"]
 

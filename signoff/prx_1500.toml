@@ -1,4 +1,5 @@
-# Sagamore-PRX sign-off configuration, release 1.2 (1.5 GHz grade)
+# Sagamore-PRX sign-off configuration, release 1.5 (1.5 GHz grade, with the
+# credit status register)
 
 include = ["signoff/prx_1500.limits.toml", "signoff/prx.common.toml"]
 design = "designs/prx_1500.json"
@@ -22,11 +23,11 @@ sdc = ["constraints/prx_1500_func.sdc"]
 name = "shift"
 sdc = ["constraints/prx_shift.sdc"]
 
-# Drop-in for the parent: the ports, pins, pin order and outline of release 1.1
+# Drop-in for the parent: the ports, pins, pin order and outline of release 1.4
 [frozen]
 start = "$parent_dir/prx.final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade replaces release 1.1 in the parent's floorplan, so its boundary must be release 1.1's"
+reason = "the grade replaces release 1.4 in the parent's floorplan, so its boundary must be release 1.4's"
 
 # Hold margin at FF in both modes, the SRAM inputs included
 [[goal]]

@@ -1,9 +1,9 @@
-# Sagamore-PRX sign-off configuration, release 1.1
+# Sagamore-PRX sign-off configuration, release 1.4 (1.35 GHz grade)
 
 include = ["signoff/prx.settings.toml"]
 
-# The ECO writes its layout under build/eco1 (make eco1), from the release
-# 1.0 layout under build/pnr
+# The ECO writes its layout under build/eco1 (make eco1), from the layout of
+# the flow under build/pnr
 [files]
 synth = "$synth_dir/prx.synth.v"
 def = "$layout_dir/prx.final.def"
@@ -14,11 +14,11 @@ synth_dir = "build/synth"
 layout_dir = "build/eco1"
 start_dir = "build/pnr"
 
-# Only sizes and buffers may differ from release 1.0
+# Only sizes and buffers may differ from the layout of the flow
 [frozen]
 start = "$start_dir/prx.final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.1 is an ECO on the routed release 1.0 layout: output drivers are sized, far outputs get a port buffer and hold buffers are added"
+reason = "release 1.4 is an ECO on the routed layout of the flow: output drivers are sized, far outputs get a port buffer and hold buffers are added"
 
 # Targets of the ECO
 [[goal]]
