@@ -153,9 +153,9 @@ netlist has the scan chains on ``scan_out``, because they are stitched after
 the first placement.
 
 The bad input ``tests/cases/checks_fourstate_ack_reset.patch`` takes the
-reset out of the register port's request level in a copy of the RTL.
-``reg_ack`` is then unknown from 92 ns on, and the run fails (``make
-fourstate-bad``).
+reset out of the register port's ``rclk`` request state (``req_open``) in a
+copy of the RTL. ``reg_ack`` is then unknown from 92 ns on, and the run
+fails (``make fourstate-bad``).
 
 SLVT share
 ----------
@@ -415,7 +415,10 @@ describes (tried once, in run 037, on a netlist of one unknown cell). Run
 Results
 -------
 
-The latest results are those of release 1.1 (run 026), from ``make
+The latest results are those of releases 1.4 and 1.5, from ``make
+checks-eco1 CHECKS_STRICT=1`` and ``make checks-1500 CHECKS_STRICT=1``
+after their whole sign-offs (runs 044 and 046); the README gives their
+figures. The results below are those of release 1.1 (run 026), from ``make
 checks-eco1 CHECKS_STRICT=1`` after its whole sign-off, and of release 1.0
 (run 023), from ``make checks CHECKS_STRICT=1``. Release 1.2's come from
 ``make checks-1500 CHECKS_STRICT=1`` in ``make signoff`` (run 034): every

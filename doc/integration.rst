@@ -10,19 +10,68 @@ on its south edge. Its register port, clocks and resets face the notch. The
 ports and registers themselves are specified in *Sagamore-PRX interface*,
 and the design behind them in *Sagamore-PRX specification*.
 
-Unless a figure names another run, the figures on this page come from the
-release 1.1 layout: the DEF with MD5 ``7d18269daa72``, written by ``make
-eco1`` on 2026-12-21 from the release 1.0 layout (DEF MD5 ``f9aee88f49c4``,
-built by the committed flow from the synthesized netlist with MD5
-``e7d5ecf3c206``), and its views built by ``make views-eco1``. The slack,
-IR and power figures come from the whole sign-off run of that layout
-(run 026), and the read-back figures from ``make views-check-eco1`` on its
-views (see Reading the views back). The clock tree is release 1.0's, which
-the ECO left as it was, so the clock tables come from that layout's final
-stage. If you take over another layout, rebuild the views and the tables
-below that come from them. The section Release 1.2 gives the 1.5 GHz
-grade's own figures, from its layout (DEF MD5 ``8cd7789dc295``) and its
-sign-off in run 034.
+The layouts handed off are release 1.4 (1.35 GHz) and release 1.5
+(1.5 GHz), described in the next section. The sections after it were
+written for releases 1.1 to 1.3, and each figure in them comes from the
+release that it names: unless a figure names another run, from the release
+1.1 layout (DEF MD5 ``7d18269daa72``, runs 025 and 026) and its views. The
+outline, pins, pin order, power grid, clock structure and port budgets of
+releases 1.4 and 1.5 are those of releases 1.1 and 1.2, so those sections
+hold for them, but take each release's own views and rebuild any table
+that comes from them.
+
+Releases 1.4 and 1.5
+--------------------
+
+Releases 1.4 and 1.5 are both grades laid out again from RTL that mends
+the register port's handling of a reset at the edge of an access, stops a
+raster port for good after a credit pulse with no beat outstanding, and
+mends a simulation assertion (runs 043 to 046). At the pins nothing changes
+in normal operation. A raster engine that returns a credit with no beat
+outstanding now sees its port start nothing until ``grst_n``, and
+``CREDIT_STATUS.NO_CREDIT`` reads 1 for it on release 1.5. Release 1.4 is
+the 1.35 GHz grade's layout of the flow changed by the same ECO as release
+1.1 (``make eco1``), and release 1.5 has ``CREDIT_STATUS`` from its own
+synthesis, as release 1.3 had it by ECO. Sign-off's frozen check holds
+release 1.5's ports, pins, pin order and outline to release 1.4's.
+
+.. list-table:: The boundary, releases 1.4 and 1.5 (SS for setup and slew, FF for hold)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (run 044)
+     - Release 1.5 (run 046)
+   * - DEF MD5
+     - ``dadb4428bb52``
+     - ``01b4063a1071``
+   * - Setup inside the block
+     - +33.0 ps
+     - +25.2 ps
+   * - Hold inside the block, both modes
+     - +10.5 ps
+     - +10.5 ps
+   * - Least hold at an output, within the block's budget of 0
+     - +30.2 ps (``reg_rdata[27]``)
+     - +34.6 ps (``reg_rdata[30]``)
+   * - Output drivers
+     - INVx6 on 1,255, BUFx4 on 85, BUFx8 on 5 (constant outputs routed
+       round the SRAM columns); worst 106.2 ps at the pin (``ras1_data[70]``)
+     - INVx8 on 1,256, BUFx4 on 89; worst 93.1 ps at the pin
+       (``ras2_data[25]``)
+   * - Scan chains that cross from ``gclk`` to ``rclk``
+     - chain 11
+     - chains 11 and 13
+   * - Spare cells
+     - none
+     - 825 in 75 groups, all free
+   * - Views read back (``make views-check-eco1``, ``make
+       views-check-1500``)
+     - layout and slack pass; the SS and FF models read ``ras0_credit``
+       9.9 and 8.8 ps (SS) and 6.5 and 5.8 ps (FF) off flat timing, over
+       the 5 ps tolerance, and every other port within 4.5 ps
+     - layout and slack pass; the SS and FF models read ``ras0_credit``
+       6.0 and 6.3 ps (SS) and 5.1 ps (FF) off flat timing, over the 5 ps
+       tolerance, and every other port within 3.8 ps
 
 Release 1.1
 -----------
@@ -1015,9 +1064,11 @@ Scan and test mode
 ------------------
 
 Scan is full, in 16 chains of 1,255 to 1,256 flops, stitched by location
-after the first placement (``reports/scan_chains.rpt`` of the layout).
-Chains 10 to 13 each pass from the ``gclk`` domain to the ``rclk`` domain
-through a lockup latch of their own (``DLLx1_ASAP7_75t_L``, four in all).
+after the first placement (``reports/scan_chains.rpt`` of the layout). A
+chain that passes from the ``gclk`` domain to the ``rclk`` domain does so
+through a lockup latch of its own (``DLLx1_ASAP7_75t_L``): chain 11 in
+release 1.4, chains 11 and 13 in release 1.5, and chains 10 to 13 in
+release 1.1.
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it stays
 at 0 in functional mode.
 
@@ -1041,7 +1092,7 @@ at 0 in functional mode.
      - 1
      - From the tester
 
-In shift both clocks must run, in phase, since chains 10 to 13 end in the
+In shift both clocks must run, in phase, since those chains end in the
 ``rclk`` domain. ``scan_en`` opens every clock gate. ``test_mode`` hands
 each reset from its synchronizer straight to its pin, so the tester controls
 the resets during test. The SRAM wrapper holds both enables of every macro

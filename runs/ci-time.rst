@@ -334,3 +334,37 @@ four simulator threads at a time. It passed (exit 0) in 12 min 18 s.
 Every step took about half of its time on the machine of commit 0018d95,
 with the same steps and the same checks, so the gain is the machine's,
 not the project's. The routing check is still the longest step.
+
+Releases 1.4 and 1.5 in CI
+--------------------------
+
+A clean clone of commit b988c94 (the RTL mends, the grade's patched copy in
+place of release 1.3's checks, and the flow and ECO changes of runs 043 to
+046) ran ``.ci/run`` with ``HOME`` unset on 2026-12-23 from 02:27:04 to
+02:37:12, exit 0, while nothing else ran on the machine. The flow rebuilt
+the 1.35 GHz layout at DEF MD5 ``fbb3b961d76f``, as run 043 did.
+
+.. list-table:: Wall time of each CI step, commit b988c94
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Function checks of the released RTL (lock, design, bench, mutants,
+       coverage), beside the flow
+     - 6 min 55 s
+   * - Lock, design and bench checks of the 1.5 GHz grade's patched copy
+     - 3 min 8 s
+   * - Synthesis, placement, floorplan and scan check
+     - 11 s, 39 s, 4 s
+   * - Early sign-off on the placed DEF
+     - 5 min 23 s
+   * - Clock tree, routing, ECO and GDS
+     - 3 min 13 s
+   * - Equivalence proofs, synthesized and routed
+     - 1 min 13 s
+   * - Macros, grid and slack on the routed layout
+     - 5 min 8 s
+   * - Routing check on the routed layout
+     - 6 min 39 s
+   * - Total
+     - 10 min 8 s
