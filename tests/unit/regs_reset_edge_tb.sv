@@ -9,7 +9,7 @@ module regs_edge_copy (
   input  logic        rclk,
   input  logic        grst_pin_n,
   input  logic        rrst_pin_n,
-  input  logic        issue,
+  input  logic        send,
   input  logic [11:0] addr,
   input  logic [15:0] drain_value,
   output logic        reg_ack,
@@ -76,7 +76,7 @@ module regs_edge_copy (
   always_ff @(posedge rclk or negedge rrst_pin_n) begin
     if (!rrst_pin_n) begin
       reg_req <= 1'b0;
-    end else if (issue) begin
+    end else if (send) begin
       reg_req <= 1'b1;
     end else if (reg_ack) begin
       reg_req <= 1'b0;
@@ -164,8 +164,8 @@ module regs_reset_edge_tb;
   logic        grst_late_n = 1'b0;
   logic        rrst_early_n = 1'b0;
   logic        rrst_late_n = 1'b0;
-  logic        issue_gside = 1'b0;
-  logic        issue_rside = 1'b0;
+  logic        send_gside = 1'b0;
+  logic        send_rside = 1'b0;
   logic [11:0] addr = WINDOW_SIZE;
   logic [15:0] drain_value = NEW_WORD[15:0];
 
@@ -214,22 +214,22 @@ module regs_reset_edge_tb;
   // The reset pin of copy A falls LEAD before the edge, that of copy B LAG after it.
   regs_edge_copy g_a (
     .gclk (gclk), .rclk (rclk), .grst_pin_n (grst_early_n), .rrst_pin_n (rrst_common_n),
-    .issue (issue_gside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
+    .send (send_gside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
   );
 
   regs_edge_copy g_b (
     .gclk (gclk), .rclk (rclk), .grst_pin_n (grst_late_n), .rrst_pin_n (rrst_common_n),
-    .issue (issue_gside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
+    .send (send_gside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
   );
 
   regs_edge_copy r_a (
     .gclk (gclk), .rclk (rclk), .grst_pin_n (grst_common_n), .rrst_pin_n (rrst_early_n),
-    .issue (issue_rside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
+    .send (send_rside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
   );
 
   regs_edge_copy r_b (
     .gclk (gclk), .rclk (rclk), .grst_pin_n (grst_common_n), .rrst_pin_n (rrst_late_n),
-    .issue (issue_rside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
+    .send (send_rside), .addr (addr), .drain_value (drain_value), .reg_ack (), .reg_rdata ()
   );
 
   // Mixed copies
@@ -254,7 +254,7 @@ module regs_reset_edge_tb;
 
     regs_edge_copy copy (
       .gclk (gclk), .rclk (rclk), .grst_pin_n (BASE_A ? grst_early_n : grst_late_n),
-      .rrst_pin_n (rrst_common_n), .issue (issue_gside), .addr (addr),
+      .rrst_pin_n (rrst_common_n), .send (send_gside), .addr (addr),
       .drain_value (drain_value), .reg_ack (), .reg_rdata ()
     );
 
@@ -305,7 +305,7 @@ module regs_reset_edge_tb;
 
     regs_edge_copy copy (
       .gclk (gclk), .rclk (rclk), .grst_pin_n (grst_common_n),
-      .rrst_pin_n (BASE_A ? rrst_early_n : rrst_late_n), .issue (issue_rside), .addr (addr),
+      .rrst_pin_n (BASE_A ? rrst_early_n : rrst_late_n), .send (send_rside), .addr (addr),
       .drain_value (drain_value), .reg_ack (), .reg_rdata ()
     );
 
@@ -366,14 +366,14 @@ module regs_reset_edge_tb;
   endtask
 
   // Start a read in the copies of one side
-  task automatic issue_read(input logic [11:0] address, input bit gside);
+  task automatic send_read(input logic [11:0] address, input bit gside);
     rclk_cycles(1);
     addr = address;
-    if (gside) issue_gside = 1'b1;
-    else issue_rside = 1'b1;
+    if (gside) send_gside = 1'b1;
+    else send_rside = 1'b1;
     rclk_cycles(1);
-    issue_gside = 1'b0;
-    issue_rside = 1'b0;
+    send_gside = 1'b0;
+    send_rside = 1'b0;
   endtask
 
   // Reset both domains, gclk held until rclk has clocked its reset in
@@ -395,8 +395,8 @@ module regs_reset_edge_tb;
     int rside_acks = r_a.acks;
     $display("read WINDOW_SIZE in every copy");
     fork
-      issue_read(WINDOW_SIZE, 1'b1);
-      issue_read(WINDOW_SIZE, 1'b0);
+      send_read(WINDOW_SIZE, 1'b1);
+      send_read(WINDOW_SIZE, 1'b0);
     join
     rclk_cycles(20);
     if (g_a.acks != gside_acks + 1 || g_a.ack_data !== OLD_WORD) fail("WINDOW_SIZE read failed in gclk-side copy A");
@@ -409,7 +409,7 @@ module regs_reset_edge_tb;
     string agree;
     $display("test: gclk reset pin falling %0.0f ps before or %0.0f ps after the edge that carries out a read",
              LEAD, LAG);
-    issue_read(DRAIN_PTR3, 1'b1);
+    send_read(DRAIN_PTR3, 1'b1);
 
     // Find G in copy B, which sees no reset before it
     forever begin
@@ -451,7 +451,7 @@ module regs_reset_edge_tb;
     int  acks_a;
     $display("test: rclk reset pin falling %0.0f ps before or %0.0f ps after the edge that completes a read",
              LEAD, LAG);
-    issue_read(DRAIN_PTR3, 1'b0);
+    send_read(DRAIN_PTR3, 1'b0);
 
     // Find R in copy B
     forever begin
