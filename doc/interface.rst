@@ -429,10 +429,11 @@ the entry for tile (x, y) is ``(x mod 4) + 4 * (y mod 2)``.
 Credit status
 ~~~~~~~~~~~~~
 
-The 1.5 GHz grade has ``CREDIT_STATUS`` from release 1.3 on (releases 1.3
-and 1.5), so that you can tell why a raster port has stopped. When the block stops delivering, ``DRAIN_PTR{r}`` shows which raster
-is behind, and ``NO_CREDIT`` shows whether that raster waits for credit from
-its raster engine or for a token from a source.
+The 1.5 GHz grade has ``CREDIT_STATUS`` from release 1.3 on (releases 1.3 and
+1.5), so that you can tell why a raster port has stopped. When the block stops
+delivering, ``DRAIN_PTR{r}`` shows which raster is behind, and ``NO_CREDIT``
+shows whether that raster waits for credit from its raster engine or for a
+token from a source.
 
 .. list-table:: ``CREDIT_STATUS`` bits
    :header-rows: 1
