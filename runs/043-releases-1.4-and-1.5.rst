@@ -5,7 +5,7 @@ Runs 043 to 046 built and signed off both grades from the RTL of commit
 04a7341, which mends three defects that every earlier release carries (see
 Cause): run 043 is the 1.35 GHz flow, run 044 release 1.4's ECO on it and
 its sign-off, run 045 the 1.5 GHz flow (release 1.5) and run 046 its
-sign-off. The flows ran on 2026-12-22 and the sign-offs on 2026-12-23, on the
+sign-off; runs 047 and 048 are the release bars of releases 1.4 and 1.5. The flows ran on 2026-12-22 and the sign-offs on 2026-12-23, on the
 15-core build machine with ``signoff 1.6d``, eight router threads and
 ``build`` empty at the start of the session.
 
@@ -314,10 +314,25 @@ lost, over 83 ps left). The ECO moves them after that stage; release 1.5,
 with no ECO, passes. The RC fit, the model read-back and this rule stand as
 rows in ``tb/pending``.
 
+Release bars
+------------
+
+``signoff run --release`` ran on both configurations side by side with
+``-j 7``, each in its own output folder, against the figures that runs 044
+and 046 recorded: release 1.4 from 02:42 to 03:26 (run 047) and release
+1.5 from 02:42 to 03:28 (run 048), after CI had passed on commit b988c94.
+
+::
+
+  SIGNOFF PASS prx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS prx_1500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 19 of 19 items on each, every figure within its
+bound. The project's own rows in ``tb/pending`` are not judged by it.
+
 What was not run
 ----------------
 
-- The release bars (``--release``) of either configuration.
 - ``make signoff`` as one call from a clean clone. The layouts were built
   and signed off stage by stage as above, from the same make targets.
 - The whole sign-off of ``signoff/prx.toml`` (the 1.35 GHz layout before

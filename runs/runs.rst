@@ -58,6 +58,8 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 044    2026-12-23  signoff    33.0      0.0       10.5                 0          21,952
 045    2026-12-22  final      12.4      0.0       7.0                  0          22,172.8
 046    2026-12-23  signoff    25.2      0.0       10.5                 0          22,172.8
+047    2026-12-23  release    33.0      0.0       10.5                 0          21,952
+048    2026-12-23  release    25.2      0.0       10.5                 0          22,172.8
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -192,12 +194,13 @@ The records are:
   release bars of ``signoff/prx_1500_eco1.toml`` (run 041, SIGNOFF PASS)
   and ``make signoff`` with four configurations as one call from a clean
   clone (run 042). Their rows are release 1.3's sign-off figures.
-- Runs 043 to 046, "Releases 1.4 and 1.5: the register port and credit
+- Runs 043 to 048, "Releases 1.4 and 1.5: the register port and credit
   mends, both grades laid out again": the RTL mends and the unit tests that
   fail before them, the designs tried and dropped, the flow changes that
   the new netlists needed, the 1.35 GHz flow (run 043), release 1.4's ECO
   and sign-off (run 044), the 1.5 GHz flow (run 045, release 1.5) and its
-  sign-off (run 046). Overflow was not counted in these runs.
+  sign-off (run 046), and the release bars of both (runs 047 and 048).
+  Overflow was not counted in these runs.
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

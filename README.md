@@ -42,11 +42,13 @@ project's own checks pass on both but for the RC fit (52.6% on release 1.5,
 read-back of the timing models at `ras0_credit` (up to 6.3 ps on release 1.5
 and 9.9 ps on release 1.4 against 5 ps), and, on release 1.4, the stage
 margin check's own 99.9% rule for the tail at global route, which the ECO
-breaks for five endpoints that keep over 58 ps. No release is therefore signed off against the
-requirements, which count a design as signed off when one run gives SIGNOFF
-PASS and the project's own scripts pass on it. The release bars
-(`--release`) and `make signoff` as one call from a clean clone were not run
-for these layouts. CI passed on a clean clone of commit b988c94 in 10
+breaks for five endpoints that keep over 58 ps. No release is therefore
+signed off against the requirements, which count a design as signed off
+when one run gives SIGNOFF PASS and the project's own scripts pass on it.
+The release bars (`--release`) then gave **SIGNOFF PASS, 30 checks
+passed** for both, every recorded figure within its bound (runs 047 and
+048). `make signoff` as one call from a clean clone was not run for these
+layouts. CI passed on a clean clone of commit b988c94 in 10
 minutes 8 seconds, and its flow rebuilt the 1.35 GHz layout at the DEF MD5
 of run 043 (the CI time record in Runs).
 
@@ -84,7 +86,7 @@ Release 1.5 (left) and release 1.4 (right), routed.
 | Commit | b988c94 (RTL of 04a7341, credit status patches, flow and configuration) |
 | Layout | DEF MD5 `01b4063a1071`, 189,804 instances with fill, 825 spare cells |
 | Sign-off | run 046, 2026-12-23: SIGNOFF PASS prx_1500, 29 checks, with the lock, frozen and goals checks |
-| Release bars | not run |
+| Release bars | run 048, 2026-12-23: SIGNOFF PASS prx_1500, 30 checks passed, 45 minutes with `-j 7` |
 | Open | the RC fit target, 52.6% against 95% (own row in `tb/pending`); the timing model read-back at `ras0_credit`, 6.0 to 6.3 ps off flat timing against 5 ps (own row in `tb/pending`) |
 | Hand-off views | `make views-1500`; read back with `make views-check-1500`: layout and slack pass (within the tolerance of sign-off), the model check misses at `ras0_credit` |
 
@@ -145,7 +147,7 @@ and 25 ps setup.
 | Layout | DEF MD5 `dadb4428bb52`, 191,592 instances with fill; the layout of the flow before the ECO has DEF MD5 `fbb3b961d76f` |
 | Change by the ECO | 1,256 output inverters sized to INVx6, 5 constant outputs' buffers to BUFx8, 15 hold buffers to BUFx2, 8 port buffers and hold buffers added (597 cells), 3,738 nets routed again |
 | Sign-off | run 044, 2026-12-23: SIGNOFF PASS prx_eco1, 29 checks, with the lock, frozen and goals checks |
-| Release bars | not run |
+| Release bars | run 047, 2026-12-23: SIGNOFF PASS prx_eco1, 30 checks passed, 44 minutes with `-j 7` |
 | Open | the RC fit target, 53.5% against 95%; the stage margin check's 99.9% tail rule at the global route stage, which the ECO's changes break for five endpoints (own row); the timing model read-back at `ras0_credit`, up to 9.9 ps off flat timing against 5 ps (own row) |
 | Hand-off views | `make views-eco1`; read back with `make views-check-eco1`: layout and slack pass, the model check misses at `ras0_credit` |
 
@@ -251,7 +253,7 @@ let make create the folder.
 | `make views-1500` | The hand-off views of release 1.5 in `build/1500/views/`; `make views-check-1500` reads them back |
 | `make checks-1500` | The project's own checks, the output driver check and the spares check on release 1.5 |
 | `make signoff` | Both releases from a clean checkout: the layouts, their pictures and views one after another, the two whole sign-offs side by side, the project's own checks of each, then a summary of the four results, where only SIGNOFF PASS counts as a pass. Not run as one call for releases 1.4 and 1.5; run 044 and run 046, the same sign-offs side by side with `-j 7`, took 44 and 49 minutes. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time. `make signoff-1.4` and `signoff-1.5` run one release |
-| `make signoff-eco1-release`, `make signoff-1500-release` | The release bars of release 1.4 and of release 1.5 |
+| `make signoff-eco1-release`, `make signoff-1500-release` | The release bars of release 1.4 and of release 1.5 (runs 047 and 048, side by side, 44 and 45 minutes with `-j 7`) |
 | `make bench` | The testbench runs in Verilator; `BENCH_DESIGN=designs/prx_1500.json BENCH_DIR=build/1500/bench` runs the patched testbench |
 | `tests/unit/regs_run.sh`, `tests/unit/rob_run.py` | The unit testbenches of the register port and the reorder buffer (Register port crossing, Reorder buffer) |
 | `make model` | The protocol models (outside CI) |
