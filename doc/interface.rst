@@ -63,12 +63,13 @@ from the next edge).
 After ``grst_n``:
 
 * A credit pulse sampled at E1 or E2 is ignored, as one while the pin is
-  low. A pulse sampled at E3 or later counts. The reset leaves no beat
-  outstanding, and the raster engines, reset by the same ``grst_n``, have
-  none to return, so the first pulse after a reset comes only after a beat.
-  A pulse with no beat outstanding is a protocol error: it is counted, the
-  count wraps, and that raster port starts no primitive until the next
-  ``grst_n``.
+  low. A pulse sampled at E3 or later counts. The reset sets the port's
+  count of outstanding beats (Raster ports) to 0, and the raster engines,
+  reset by the same ``grst_n``, have none to return, so the first pulse
+  after a reset comes only after a beat. A pulse that finds this count at 0
+  is a protocol error: it is counted, the count wraps, and that raster port
+  starts no primitive until the next ``grst_n``. A pulse between a start
+  and its beat 0 is taken as that primitive's credit.
 * A register access that was requested during the reset is carried out at
   E3.
 * ``ENABLE`` is 0 after the reset, so no source beat is taken until it is
@@ -194,12 +195,13 @@ There are eight raster ports, ``r`` = 0 to 7, one for each raster engine.
 
 Each primitive goes out as beat 0 and then beat 1 in two consecutive cycles.
 The raster must accept every beat. The port keeps a count of outstanding beats
-(sent and not yet credited), resets it to 0, and starts a primitive only when
-at least two more beats fit under ``RAS_CREDITS``. Credit pulses received
-while ``grst_n`` is asserted, and at the first two ``gclk`` edges after it
-rises, are ignored (see When each reset ends). The raster engine shares
-``grst_n`` and so forgets its own buffer at the same time. A credit pulse
-must free a beat that was sent after the last reset.
+(two for each primitive from the edge that starts it, two edges before its
+beat 0 is driven, until each beat is credited), resets it to 0, and starts a
+primitive only when at least two more beats fit under ``RAS_CREDITS``. Credit
+pulses received while ``grst_n`` is asserted, and at the first two ``gclk``
+edges after it rises, are ignored (see When each reset ends). The raster
+engine shares ``grst_n`` and so forgets its own buffer at the same time. A
+credit pulse must free a beat that was sent after the last reset.
 
 Between beats ``ras{r}_data`` and ``ras{r}_side`` keep the value of the last
 beat, for as long as ``grst_n`` stays high. A reset may change them.

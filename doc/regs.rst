@@ -288,25 +288,22 @@ no acknowledge rises during a ``gclk`` reset. It stops with a failure after
 500 us of simulated time, so a hang fails rather than stalls.
 
 A zero-delay simulation shows every register taking a reset at once, so the
-reset skew testbench (``regs_reset_edge_tb``) models the skew instead. It
-runs copies of the port side by side with the same accesses: in copy A the
-reset pin falls 20 ps before the edge that carries out (``gclk``) or
-completes (``rclk``) a read, in copy B 20 ps after it. Right after the edge
-it builds mixed copies, each taking every element that samples the reset on
-its own from A or from B, and runs them on. On ``gclk`` these are ``ack``
-and each bit of ``response``, in 32 mixes. The read must complete once,
-with ``DRAIN_PTR3``'s value from before the reset or after it, never the
-previous read's word or a mix. On ``rclk`` the gate's latch takes
-``reg_rdata`` whole from A or B, in 16 mixes; ``reg_rdata`` must be whole,
-and in copy A, where no ``reg_ack`` comes, it must keep the old word. With
-``+define+RTL_BEFORE_MEND`` the testbench models the register port as it
-was before each reset had one sampler (each bit of ``response``,
-``reg_rdata`` and the holding registers sampling on its own), and
-``regs_run.sh edge FOLDER`` runs it on the RTL of another folder. On the RTL
-of commit a8f5f9d it fails in 20 mixes of each of three seeds, for example
-``DRAIN_PTR3 read gave 0x00000080, not 0x00003c5a or 0``; on the current RTL
-it passes. The testbench states which elements sample the reset, through
-the define; it does not derive them from the design.
+reset skew testbench (``regs_reset_edge_tb``) models the skew instead. It runs
+copies of the port side by side with the same accesses: in copy A the reset
+pin falls 20 ps before the edge that carries out (``gclk``) or completes
+(``rclk``) a read, in copy B 20 ps after it. Right after the edge it builds
+mixed copies, each taking every element that samples the reset on its own from
+A or from B, and runs them on. On ``gclk`` these are ``ack`` and each bit of
+``response``, in 32 mixes. The read must complete once, with ``DRAIN_PTR3``'s
+value from before the reset or after it, never the previous read's word or a
+mix. On ``rclk`` the gate's latch takes ``reg_rdata`` whole from A or B, in 16
+mixes; ``reg_rdata`` must be whole, and in copy A, where no ``reg_ack`` comes,
+it must keep the old word. With ``+define+RTL_BEFORE_MEND`` the testbench
+models the register port as it was before each reset had one sampler (each bit
+of ``response``, ``reg_rdata`` and the holding registers sampling on its own),
+and ``regs_run.sh edge FOLDER`` runs it on the RTL of another folder. The
+testbench states which elements sample the reset, through the define; it does
+not derive them from the design.
 
 .. list-table:: Results of ``tests/unit/regs_run.sh``
    :header-rows: 1

@@ -144,14 +144,15 @@ register ANDed with ``rst_n``, so it falls as soon as the reset is asserted.
 Credit counter
 ~~~~~~~~~~~~~~
 
-The port counts outstanding beats (sent and not yet credited). The count
-resets to 0, rises by 2 at the edge that starts a primitive and falls by 1 for
-each ``ras_credit`` pulse, and both apply when they meet. The pulse is
-registered first. A primitive starts only when the count plus 2 is at most
-``RAS_CREDITS``. The compare is registered a cycle ahead from the count less
-this cycle's pulse, so ``RAS_CREDITS`` reaches no path of the drain loop. The
-compare leaves out a start in the same cycle, which is safe because the cycle
-after a start cannot start.
+The port counts outstanding beats (two for each primitive from the edge that
+starts it, two edges before its beat 0 is driven, until each beat is
+credited). The count resets to 0, rises by 2 at the edge that starts a
+primitive and falls by 1 for each ``ras_credit`` pulse, and both apply when
+they meet. The pulse is registered first. A primitive starts only when the
+count plus 2 is at most ``RAS_CREDITS``. The compare is registered a cycle
+ahead from the count less this cycle's pulse, so ``RAS_CREDITS`` reaches no
+path of the drain loop. The compare leaves out a start in the same cycle,
+which is safe because the cycle after a start cannot start.
 
 A credit pulse that finds the count at 0 is a protocol error, and the count
 wraps. It sets ``credit_error``, which only the reset clears and which holds
