@@ -84,22 +84,63 @@ foreach bterm $outputs {
 }
 puts $summary "output drivers resized $output_sized"
 
-# A driver far from its pin still gives a slow edge through the wire. Those
-# outputs get a port buffer at the pin, where a few fit. The constant
-# outputs keep their tie buffers, but the release routed four of them round
-# the SRAM columns (ras1_side[24] through 237 um of wire for 35 um), since
-# their pins lie under the columns, where the core has no rows. A buffer by
-# the column routed no shorter, so those nets are routed again behind a
-# stronger buffer.
+# A driver far from its pin gives a slow edge through the wire, and the
+# timing model lumps the wire between an input pin and its port buffer into
+# one pin capacitance, without its resistance. A port buffer further than
+# the settings' distance from its pin moves to the pin, at inputs and
+# outputs alike; at an output its driver then drives the wire. An output
+# whose far driver is not a buffer gets a port buffer at the pin, where a
+# few fit; behind a far port buffer a second one would add its own delay to
+# the far wire's. The constant outputs keep their tie buffers, but the
+# release routed four of them round the SRAM columns (ras1_side[24] through
+# 237 um of wire for 35 um), since their pins lie under the columns, where
+# the core has no rows. A buffer by the column routed no shorter, so those
+# nets are routed again behind a stronger buffer.
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set core [$block getCoreArea]
-set buffer_master [[ord::get_db] findMaster $place_port_buffer]
-set output_buffers 0
 set far [expr {round($eco_port_distance * [$block getDbUnitsPerMicron])}]
+
+# the flow's port buffers are the port buffer's cell, kept from repair
+proc is_port_buffer {inst} {
+  expr {[[$inst getMaster] getName] eq $::place_port_buffer && [$inst isDoNotTouch]}
+}
+
+proc far_from {bterm inst} {
+  lassign [centre $bterm] pin_x pin_y
+  lassign [centre $inst] x y
+  expr {abs($pin_x - $x) + abs($pin_y - $y) > $::far}
+}
+
+# Put a cell inside the core by a pin, and let legalization find the site
+proc place_at_pin {inst bterm} {
+  lassign [centre $bterm] pin_x pin_y
+  set master [$inst getMaster]
+  set x [expr {min(max($pin_x - [$master getWidth] / 2, [$::core xMin]), [$::core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$::core yMin]), [$::core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set moved {}
+set moved_names {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { continue }
+  set inst [[lindex $iterms 0] getInst]
+  if {![is_port_buffer $inst] || ![far_from $bterm $inst]} { continue }
+  place_at_pin $inst $bterm
+  lappend moved $inst
+  lappend moved_names [$inst getName]
+}
+set input_moved [llength $moved]
+
+set output_buffers 0
 set detours {}
 foreach bterm $outputs {
   set port [get_ports [$bterm getName]]
@@ -118,23 +159,76 @@ foreach bterm $outputs {
     }
     continue
   }
-  lassign [centre $bterm] pin_x pin_y
-  lassign [centre $driver] driver_x driver_y
-  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $far} { continue }
+  set inst [$driver getInst]
+  if {![far_from $bterm $inst]} { continue }
+  if {[is_port_buffer $inst]} {
+    # the buffer's driver now drives the wire, and takes the size that the
+    # settings give it
+    set buffer_input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set buffer_input [$iterm getNet] }
+    }
+    set far_driver [[net_driver $buffer_input] getInst]
+    set far_master [[$far_driver getMaster] getName]
+    if {![dict exists $eco_far_driver_sizes $far_master]} {
+      error "eco: the port buffer of [$bterm getName] is driven by $far_master, which the settings do not name"
+    }
+    set kept [$far_driver isDoNotTouch]
+    $far_driver setDoNotTouch 0
+    $far_driver swapMaster [[ord::get_db] findMaster [dict get $eco_far_driver_sizes $far_master]]
+    $far_driver setDoNotTouch $kept
+    place_at_pin $inst $bterm
+    lappend moved $inst
+    lappend moved_names [$inst getName]
+    continue
+  }
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [insert_buffer -buffer_cell $place_port_buffer -load_pins $port \
     -buffer_name eco_port_buffer_$name -net_name eco_port_net_$name]
   set_dont_touch $buffer
-
-  # place it inside the core by the pin, and let legalization find the site
-  set x [expr {min(max($pin_x - [$buffer_master getWidth] / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max($pin_y - [$buffer_master getHeight] / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  set inst [$block findInst [get_full_name $buffer]]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  place_at_pin [$block findInst [get_full_name $buffer]] $bterm
   incr output_buffers
 }
-puts $summary "output port buffers added $output_buffers, constant outputs routed again [llength $detours]"
+puts $summary "port buffers moved to the pin: [llength $moved], $input_moved of them at inputs;\
+  output port buffers added $output_buffers, constant outputs routed again [llength $detours]"
+
+# Hold cells that pad a shift-mode path where it shares gates with a func
+# path delay the func path too. Each named one moves to the input pin of
+# the gate where its hold path joins the other, on the hold path's side.
+set reconnected {}
+foreach {name pin_name} $eco_hold_moves {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no hold cell $name to move" }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^HB} $master]} { error "eco: $name is a $master, not a hold cell" }
+  set in_net NULL
+  set out_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+  }
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+    error "eco: hold cell $name does not stand between two internal nets"
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} { error "eco: no pin $pin_name to move $name to" }
+  # its loads take its input net, and the cell goes
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  lappend reconnected $in_net
+  set buffer [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_hold_$name -net_name eco_hold_net_$name]
+  set new [$block findInst [get_full_name $buffer]]
+  set gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  $new setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+  $new setPlacementStatus PLACED
+}
+puts $summary "hold cells moved [expr {[llength $eco_hold_moves] / 2}]"
 
 # Hold
 # Hold buffers come from the delay cells and small LVT buffers only, as in
@@ -165,6 +259,8 @@ foreach inst [$block getInsts] {
     lappend added $inst
   } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
     lappend resized $inst
+  } elseif {$name in $moved_names} {
+    continue
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -179,7 +275,7 @@ puts $summary "cells added [llength $added], resized [llength $resized], of $sta
 # nets get their stubs again, and the keep-outs by the macro pins stand while
 # the router works.
 set rerouted [dict create]
-foreach inst [concat $added $resized] {
+foreach inst [concat $added $resized $moved] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
@@ -187,7 +283,7 @@ foreach inst [concat $added $resized] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-foreach net $detours {
+foreach net [concat $detours $reconnected] {
   dict set rerouted [$net getName] 1
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

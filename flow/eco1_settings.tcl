@@ -35,6 +35,21 @@ set eco_output_drivers {BUFx4_ASAP7_75t_L INVx4_ASAP7_75t_SL}
 # port buffer at the pin (um)
 set eco_port_distance 80.0
 
+# An output's port buffer that moves to its pin leaves its driver to drive
+# the wire that the buffer drove; the driver takes twice its drive, which
+# gives ras1_valid 36 ps and ras0_valid 47 ps of setup back on the moved
+# layout's extraction.
+set eco_far_driver_sizes {
+  AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L
+  AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL
+  NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_SL NOR2x2_ASAP7_75t_SL
+  BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L
+  INVx1_ASAP7_75t_SL INVx2_ASAP7_75t_SL
+}
+
 # A constant output whose edge at the pin is slower than this is routed
 # again (ps), and its buffer takes the size below. The ECO times the port
 # without the specification's load, which the output check adds: there
@@ -43,3 +58,13 @@ set eco_port_distance 80.0
 # 42.3 ps.
 set eco_output_transition 60.0
 set eco_detour_buffer BUFx8_ASAP7_75t_L
+
+# Hold cells moved off a path that a func path shares: each cell, and the
+# input pin that it moves to. hold32172 (HB1xp67), which the flow's routed
+# ECO adds, pads the shift-mode path from the register port's write data
+# register u_regs.hold_wdata[25] (rclk) to four map entry flops of u_own
+# (gclk) after the NAND _097695_, where the func path from the reset select
+# joins it, and so delays that func path by 65 ps at SS. At the NAND's
+# input A, from the write data register alone, it delays only the path that
+# needs it.
+set eco_hold_moves {hold32172 _097695_/A}
