@@ -417,7 +417,7 @@ Results
 
 The latest results are those of releases 1.4 and 1.5, from ``make
 checks-eco1 CHECKS_STRICT=1`` and ``make checks-1500 CHECKS_STRICT=1``
-after their whole sign-offs (runs 044 and 046); the README gives their
+after their whole sign-offs (runs 049 and 046); the README gives their
 figures. The results below are those of release 1.1 (run 026), from ``make
 checks-eco1 CHECKS_STRICT=1`` after its whole sign-off, and of release 1.0
 (run 023), from ``make checks CHECKS_STRICT=1``. Release 1.2's come from

@@ -30,8 +30,14 @@ mends a simulation assertion (runs 043 to 046). At the pins nothing changes
 in normal operation. A raster engine that returns a credit with no beat
 outstanding now sees its port start nothing until ``grst_n``, and
 ``CREDIT_STATUS.NO_CREDIT`` reads 1 for it on release 1.5. Release 1.4 is
-the 1.35 GHz grade's layout of the flow changed by the same ECO as release
-1.1 (``make eco1``), and release 1.5 has ``CREDIT_STATUS`` from its own
+the 1.35 GHz grade's layout of the flow changed by the release ECO (``make
+eco1``, run 049), which sizes the output drivers as for release 1.1 and
+also moves each port buffer that lay over 80 um from its pin to the pin:
+those of ``ras0_credit``, ``ras1_credit``, ``ras2_credit``,
+``ras7_credit``, ``scan_in[3]``, ``[4]``, ``[7]``, ``[9]`` and ``[15]`` at
+the inputs, whose pins now carry the buffer and a short wire in place of
+up to 21.6 fF of wire, and those of ``ras0_valid``, ``ras1_valid`` and five
+``scan_out`` bits. Release 1.5 has ``CREDIT_STATUS`` from its own
 synthesis, as release 1.3 had it by ECO. Sign-off's frozen check holds
 release 1.5's ports, pins, pin order and outline to release 1.4's.
 
@@ -39,10 +45,10 @@ release 1.5's ports, pins, pin order and outline to release 1.4's.
    :header-rows: 1
 
    * - Item
-     - Release 1.4 (run 044)
+     - Release 1.4 (run 049)
      - Release 1.5 (run 046)
    * - DEF MD5
-     - ``dadb4428bb52``
+     - ``f3ad922b93f8``
      - ``01b4063a1071``
    * - Setup inside the block
      - +33.0 ps
@@ -55,7 +61,8 @@ release 1.5's ports, pins, pin order and outline to release 1.4's.
      - +34.6 ps (``reg_rdata[30]``)
    * - Output drivers
      - INVx6 on 1,255, BUFx4 on 85, BUFx8 on 5 (constant outputs routed
-       round the SRAM columns); worst 106.2 ps at the pin (``ras1_data[70]``)
+       round the SRAM columns); worst 105.6 ps at the pin
+       (``ras0_data[114]``)
      - INVx8 on 1,256, BUFx4 on 89; worst 93.1 ps at the pin
        (``ras2_data[25]``)
    * - Scan chains that cross from ``gclk`` to ``rclk``
@@ -66,9 +73,8 @@ release 1.5's ports, pins, pin order and outline to release 1.4's.
      - 825 in 75 groups, all free
    * - Views read back (``make views-check-eco1``, ``make
        views-check-1500``)
-     - layout and slack pass; the SS and FF models read ``ras0_credit``
-       9.9 and 8.8 ps (SS) and 6.5 and 5.8 ps (FF) off flat timing, over
-       the 5 ps tolerance, and every other port within 4.5 ps
+     - layout, slack and models pass; every sampled port within 2.3 ps of
+       flat timing, ``ras0_credit`` within 0.2 ps
      - layout and slack pass; the SS and FF models read ``ras0_credit``
        6.0 and 6.3 ps (SS) and 5.1 ps (FF) off flat timing, over the 5 ps
        tolerance, and every other port within 3.8 ps

@@ -60,6 +60,8 @@ Run    Date        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
 046    2026-12-23  signoff    25.2      0.0       10.5                 0          22,172.8
 047    2026-12-23  release    33.0      0.0       10.5                 0          21,952
 048    2026-12-23  release    25.2      0.0       10.5                 0          22,172.8
+049    2026-12-23  signoff    33.0      0.0       10.5                 0          21,952
+050    2026-12-23  release    33.0      0.0       10.5                 0          21,952
 =====  ==========  =========  ========  ========  =========  ========  =========  =========
 
 The records are:
@@ -201,6 +203,13 @@ The records are:
   and sign-off (run 044), the 1.5 GHz flow (run 045, release 1.5) and its
   sign-off (run 046), and the release bars of both (runs 047 and 048).
   Overflow was not counted in these runs.
+- Runs 049 and 050, "Release 1.4: port buffers at their pins, and a hold
+  cell off the reset path": why release 1.4's models read ``ras0_credit``
+  9.9 ps off flat timing where release 1.1's read 7.6 ps, and why five
+  global route endpoints lost over 25 ps; the ECO that moves the far port
+  buffers to their pins and one hold cell off the reset path, its whole
+  sign-off (run 049), the project's checks and views before and after, and
+  the release bars (run 050).
 - "CI time": the wall time of each CI step before and after the steps ran
   side by side.
 - "Sizing the interleave map": placed counts at each ``MAP_PERIOD``.

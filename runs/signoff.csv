@@ -37,7 +37,7 @@ prx_eco1,bench_cycles,2057
 prx_eco1,bench_first_beat_latency_cycles,14
 prx_eco1,bench_primitives_per_cycle,2.4
 prx_eco1,bench_window_gap_cycles,12
-prx_eco1,cell_area_um2,15095.3
+prx_eco1,cell_area_um2,15094.9
 prx_eco1,core_area_um2,42328.9
 prx_eco1,die_area_um2,44125.2
 prx_eco1,excepted_endpoints,9394
@@ -45,8 +45,8 @@ prx_eco1,exceptions,12
 prx_eco1,hold_slack_ns,0.010499
 prx_eco1,max_delays_ns,26.222
 prx_eco1,period_ns,0.741
-prx_eco1,power_mw,141.845
-prx_eco1,setup_slack_ns,0.032996
+prx_eco1,power_mw,141.859
+prx_eco1,setup_slack_ns,0.033001
 prx_eco1,synth_cells,69774
 prx_eco1,timed_endpoints,87524
-prx_eco1,wire_length_um,932399
+prx_eco1,wire_length_um,932660

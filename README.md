@@ -35,22 +35,19 @@ defect has a unit test that fails on the RTL before the mend and passes on
 the RTL after it (run 043).
 
 Sign-off gave **SIGNOFF PASS prx_eco1, 29 checks passed** for release 1.4
-(run 044) and **SIGNOFF PASS prx_1500, 29 checks passed** for release 1.5
+(run 049) and **SIGNOFF PASS prx_1500, 29 checks passed** for release 1.5
 (run 046), the frozen check, the goals and the lock check included. The
 project's own checks pass on both but for the RC fit (52.6% on release 1.5,
-53.5% on release 1.4, against 95%), which every layout has missed, the
-read-back of the timing models at `ras0_credit` (up to 6.3 ps on release 1.5
-and 9.9 ps on release 1.4 against 5 ps), and, on release 1.4, the stage
-margin check's own 99.9% rule for the tail at global route, which the ECO
-breaks for five endpoints that keep over 58 ps. No release is therefore
-signed off against the requirements, which count a design as signed off
-when one run gives SIGNOFF PASS and the project's own scripts pass on it.
-The release bars (`--release`) then gave **SIGNOFF PASS, 30 checks
-passed** for both, every recorded figure within its bound (runs 047 and
-048). `make signoff` as one call from a clean clone was not run for these
-layouts. CI passed on a clean clone of commit b988c94 in 10
-minutes 8 seconds, and its flow rebuilt the 1.35 GHz layout at the DEF MD5
-of run 043 (the CI time record in Runs).
+52.9% on release 1.4, against 95%), which every layout has missed, and, on
+release 1.5, the read-back of the timing models at `ras0_credit` (up to 6.3
+ps against 5 ps). No release is therefore signed off against the
+requirements, which count a design as signed off when one run gives SIGNOFF
+PASS and the project's own scripts pass on it. The release bars
+(`--release`) then gave **SIGNOFF PASS, 30 checks passed** for both, every
+recorded figure within its bound (runs 050 and 048). `make signoff` as one
+call from a clean clone was not run for these layouts. CI passed on a clean
+clone of commit b988c94 in 10 minutes 8 seconds, and its flow rebuilt the
+1.35 GHz layout at the DEF MD5 of run 043 (the CI time record in Runs).
 
 Releases 1.0 to 1.3 are built from the RTL before the mends and are
 superseded. Their flows, ECOs and sign-offs run at commit a8f5f9d (see
@@ -132,51 +129,54 @@ checks of the grade; its flow is left out of CI, which already runs the
 Release 1.4 is the 1.35 GHz grade's layout of the flow (`make final`,
 `build/pnr`) changed by the release ECO (`make eco1`, `build/eco1`), as
 release 1.1 was. The ECO gives every output a driver as strong as the port
-buffer, puts a port buffer at the outputs whose driver lies over 80 um from
-the pin, routes again the constant outputs whose route winds round the
-SRAM columns behind a BUFx8, and repairs hold to 10 ps at FF in both modes,
-the SRAM inputs included, and then slew and load. `signoff/prx_eco1.toml`
-holds the ECO to the layout of the flow by sign-off's frozen check (ports,
-logic, clock tree, pins, pin order and outline), with goals of 10 ps hold
-and 25 ps setup.
+buffer, moves each port buffer that lies over 80 um from its pin to the pin,
+inputs and outputs alike, with twice the drive for a moved output buffer's
+driver, puts a port buffer at the outputs whose other driver lies that far,
+routes again the constant outputs whose route winds round the SRAM columns
+behind a BUFx8, moves one hold cell of the flow off the reset path to four
+map entry flops, and repairs hold to 10 ps at FF in both modes, the SRAM
+inputs included, and then slew and load. `signoff/prx_eco1.toml` holds the
+ECO to the layout of the flow by sign-off's frozen check (ports, logic,
+clock tree, pins, pin order and outline), with goals of 10 ps hold and 25 ps
+setup.
 
 | Item | Value |
 |---|---|
 | Version | 1.4 |
-| Commit | b988c94 (RTL of 04a7341, flow and ECO) |
-| Layout | DEF MD5 `dadb4428bb52`, 191,592 instances with fill; the layout of the flow before the ECO has DEF MD5 `fbb3b961d76f` |
-| Change by the ECO | 1,256 output inverters sized to INVx6, 5 constant outputs' buffers to BUFx8, 15 hold buffers to BUFx2, 8 port buffers and hold buffers added (597 cells), 3,738 nets routed again |
-| Sign-off | run 044, 2026-12-23: SIGNOFF PASS prx_eco1, 29 checks, with the lock, frozen and goals checks |
-| Release bars | run 047, 2026-12-23: SIGNOFF PASS prx_eco1, 30 checks passed, 44 minutes with `-j 7` |
-| Open | the RC fit target, 53.5% against 95%; the stage margin check's 99.9% tail rule at the global route stage, which the ECO's changes break for five endpoints (own row); the timing model read-back at `ras0_credit`, up to 9.9 ps off flat timing against 5 ps (own row) |
-| Hand-off views | `make views-eco1`; read back with `make views-check-eco1`: layout and slack pass, the model check misses at `ras0_credit` |
+| Commit | 2da255b (RTL of 04a7341, flow and ECO) |
+| Layout | DEF MD5 `f3ad922b93f8`, 191,578 instances with fill; the layout of the flow before the ECO has DEF MD5 `fbb3b961d76f` |
+| Change by the ECO | 1,256 output inverters sized to INVx6, 5 constant outputs' buffers to BUFx8, 7 drivers of moved output buffers to twice their drive, 16 port buffers moved to their pins (9 inputs, 7 outputs), 1 hold cell moved, 1 port buffer and hold buffers added (591 cells); sign-off counts 4,164 nets routed again |
+| Sign-off | run 049, 2026-12-23: SIGNOFF PASS prx_eco1, 29 checks, with the lock, frozen and goals checks |
+| Release bars | run 050, 2026-12-23: SIGNOFF PASS prx_eco1, 30 checks passed, 45 minutes with `-j 7` |
+| Open | the RC fit target, 52.9% against 95% (own row in `tb/pending`) |
+| Hand-off views | `make views-eco1`; read back with `make views-check-eco1`: layout, slack and models pass (models within 2.3 ps of flat timing) |
 
-The figures come from run 044 (the whole sign-off of release 1.4) and the
+The figures come from run 049 (the whole sign-off of release 1.4) and the
 project's checks that `make checks-eco1` runs on it, unless the row names
 another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS | 741 ps, slack 0 or more; 25 ps kept (ECO goal) | +33.0 ps (`u_window.pair_oldest[51]` to `window_limit[13]`) | 044 |
-| Hold, every mode and corner | slack 0 or more; 10 ps at FF in both modes (ECO goal) | +10.5 ps (FF, func and shift) | 044 |
-| Setup, shift, SS | 10 ns | +4,488.4 ps | 044 |
-| Output drivers | as strong as the port buffer, 120 ps or less at the pin, SS | 0 weaker; worst 106.2 ps (`ras1_data[70]`); before the ECO 1,256 weaker and 907 over 120 ps | own check |
-| Frozen against the layout of the flow | ports, logic, clock tree, pins, pin order and outline unchanged | unchanged | 044 |
-| Worst slew and load | 320 ps, 23.04 fF | 274.1 ps, 14.8 fF (`hold14670/Y`) | 044 |
-| Throughput | 2.2 primitives per cycle or more | 2.40 | testbench `workload`, 044 |
+| Setup, func, SS | 741 ps, slack 0 or more; 25 ps kept (ECO goal) | +33.0 ps (`u_window.pair_oldest[51]` to `window_limit[13]`) | 049 |
+| Hold, every mode and corner | slack 0 or more; 10 ps at FF in both modes (ECO goal) | +10.5 ps (FF, func and shift) | 049 |
+| Setup, shift, SS | 10 ns | +4,488.4 ps | 049 |
+| Output drivers | as strong as the port buffer, 120 ps or less at the pin, SS | 0 weaker; worst 105.6 ps (`ras0_data[114]`); before the ECO 1,256 weaker and 907 over 120 ps | own check |
+| Frozen against the layout of the flow | ports, logic, clock tree, pins, pin order and outline unchanged | unchanged | 049 |
+| Worst slew and load | 320 ps, 23.04 fF | 273.6 ps, 14.75 fF (`hold14670/Y`) | 049 |
+| Throughput | 2.2 primitives per cycle or more | 2.40 | testbench `workload`, 049 |
 | Placed instances | about 85,000 | 84,108 | 043 |
 | Utilization of the L-shaped core | 58% at the first synthesis; within 54% to 66% after placement | 57.8%; 65.1% | outline report and floorplan check, 043 |
 | SLVT share | 35% of instances or less | 3.3% of instances (6.4% of logic instances) | own check |
-| Static IR drop, 1.5 mW per macro | 3% per rail or less | VDD 2.13%, VSS 2.09% | 044 |
-| DRC and LVS | clean | pass; 0 router violations | 044 |
+| Static IR drop, 1.5 mW per macro | 3% per rail or less | VDD 2.13%, VSS 2.09% | 049 |
+| DRC and LVS | clean | pass; 0 router violations | 049 |
 | Scan | 16 chains within 10%, shifting | 16 chains of 1,255 or 1,256 flops shift | own check |
-| Port registers against the mean clock arrival | within 37 ps (sign-off's limit) | 19.1 ps | 044 |
+| Port registers against the mean clock arrival | within 37 ps (sign-off's limit) | 18.9 ps | 049 |
 | Technology set-up generated by script (flow item 1) | nothing edited by hand | `flow/tech/make_tech.py` | 043 |
-| Global-route C within 10% of extracted, nets over 20 um (flow item 2) | 95% | 53.5% (**not met**) | own check |
-| Stage margins (flow item 3), 90, 70 and 25 ps | no endpoint that meets its stage margin fails | 0 fail of 21,391, 21,371 and 21,394 that met them; tail loss 74.2, 45.5 and 28.5 ps at the 99.9th percentile, so the global route tail misses the check's own 99.9% rule (**not met**, own row) | own check |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; 29 of 30 (one equivalent) and 18 of 20 | 044 |
-| Equivalence with the RTL | proved | proved: 20,107 registers, 1,329 outputs, 3,504 macro inputs | 044 |
-| Power on the workload, TT | (none) | 141.8 mW, an estimate | 044 |
+| Global-route C within 10% of extracted, nets over 20 um (flow item 2) | 95% | 52.9% (**not met**) | own check |
+| Stage margins (flow item 3), 90, 70 and 25 ps | no endpoint that meets its stage margin fails | 0 fail of 21,391, 21,371 and 21,394 that met them; tail loss 74.2, 45.5 and 11.8 ps at the 99.9th percentile | own check |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; 29 of 30 (one equivalent) and 18 of 20 | 049 |
+| Equivalence with the RTL | proved | proved: 20,107 registers, 1,329 outputs, 3,504 macro inputs | 049 |
+| Power on the workload, TT | (none) | 141.9 mW, an estimate | 049 |
 
 The RTL and the outline (side 210.06 um, L-shaped die of 33,094 um2) are
 frozen; the freeze record in `runs/` lists the four RTL changes made after
@@ -198,6 +198,14 @@ metal-only ECO out of the build and CI: `tools/eco_1500.mk`,
 `eco/credit_ports.tsv`, `tests/cases/eco1_1500_mutants.tsv`,
 `designs/prx_1500_eco1.json` and `signoff/prx_1500_eco1.toml` run at that
 commit.
+
+Release 1.4's first layout (DEF MD5 `dadb4428bb52`, runs 044 and 047) is
+built by `make eco1` at commit a0bba0c. Its ECO left the flow's port
+buffers where the flow placed them, put a second port buffer at the pin of
+far outputs and kept the flow's hold cell on the reset path to four map
+entry flops; the timing models then read `ras0_credit` up to 9.9 ps off
+flat timing, and the global route tail missed the stage margin check's
+99.9% rule (run 049). The ECO script in the tree replaces it.
 
 | Release | Grade | Layout | DEF MD5 | Sign-off |
 |---|---|---|---|---|
@@ -252,8 +260,8 @@ let make create the folder.
 | `make final-1500` | Release 1.5 from synthesis to GDS in `build/1500/`; `synth-1500`, `place-1500` and the other stage targets stop earlier |
 | `make views-1500` | The hand-off views of release 1.5 in `build/1500/views/`; `make views-check-1500` reads them back |
 | `make checks-1500` | The project's own checks, the output driver check and the spares check on release 1.5 |
-| `make signoff` | Both releases from a clean checkout: the layouts, their pictures and views one after another, the two whole sign-offs side by side, the project's own checks of each, then a summary of the four results, where only SIGNOFF PASS counts as a pass. Not run as one call for releases 1.4 and 1.5; run 044 and run 046, the same sign-offs side by side with `-j 7`, took 44 and 49 minutes. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time. `make signoff-1.4` and `signoff-1.5` run one release |
-| `make signoff-eco1-release`, `make signoff-1500-release` | The release bars of release 1.4 and of release 1.5 (runs 047 and 048, side by side, 44 and 45 minutes with `-j 7`) |
+| `make signoff` | Both releases from a clean checkout: the layouts, their pictures and views one after another, the two whole sign-offs side by side, the project's own checks of each, then a summary of the four results, where only SIGNOFF PASS counts as a pass. Not run as one call for releases 1.4 and 1.5; release 1.4's whole sign-off took 34 minutes alone with `-j 10` (run 049), and release 1.5's 49 minutes with `-j 7` beside another (run 046). `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` one run at a time. `make signoff-1.4` and `signoff-1.5` run one release |
+| `make signoff-eco1-release`, `make signoff-1500-release` | The release bars of release 1.4 and of release 1.5 (runs 050 and 048, 45 minutes each with `-j 7`) |
 | `make bench` | The testbench runs in Verilator; `BENCH_DESIGN=designs/prx_1500.json BENCH_DIR=build/1500/bench` runs the patched testbench |
 | `tests/unit/regs_run.sh`, `tests/unit/rob_run.py` | The unit testbenches of the register port and the reorder buffer (Register port crossing, Reorder buffer) |
 | `make model` | The protocol models (outside CI) |
@@ -264,7 +272,7 @@ described in the layout flow document (Sagamore-PRX layout flow).
 ## Open items
 
 - RC fit (own check, `tb/pending`): 52.6% of the nets over 20 um on
-  release 1.5 and 53.5% on release 1.4 are within 10% of extraction
+  release 1.5 and 52.9% on release 1.4 are within 10% of extraction
   against 95% (51.4% to 53.3% on releases 1.0 to 1.3). Runs 017 and 018
   show what limits it: the router's estimate reads about 8% over
   sign-off's extraction at the median, and per-layer values cannot follow
@@ -275,19 +283,11 @@ described in the layout flow document (Sagamore-PRX layout flow).
 - Timing models (own check, `tb/pending`): read back against flat timing
   with the specification's driver and loads, release 1.5's models read
   `ras0_credit` 6.0 ps (SS setup), 6.3 ps (SS hold) and 5.1 ps (FF setup)
-  off flat, over the 5 ps tolerance, as release 1.1's did at the same port,
-  where the model lumps the wire between the pin and its port buffer into
-  one capacitance; the cause was not studied again. Release 1.4's models
-  read the same port 9.9 ps (SS setup), 8.8 ps (SS hold), 6.5 ps (FF setup)
-  and 5.8 ps (FF hold) off flat; every other port of both releases is within
-  4.5 ps.
-- Stage margins (own check, `tb/pending`): on release 1.4, 2,135 of the
-  2,140 tail endpoints of the global route stage lost no more than the
-  25 ps margin by sign-off, where the check asks 99.9%. The five are
-  `ras1_valid` (45.6 ps lost, 58.0 ps left) and four map entry flops (28 to
-  30 ps lost, over 83 ps left), moved by the ECO after that stage. No
-  endpoint that met a margin fails, which is what the specification asks
-  (flow item 3); release 1.5, which has no ECO, passes.
+  off flat, over the 5 ps tolerance. The model lumps the wire between the
+  pin and its port buffer into one capacitance, without its resistance, and
+  release 1.5's flow places that buffer 87 um from the pin (run 049 gives
+  the cause). Release 1.4's ECO moves such buffers to their pins, and its
+  models read every port within 2.3 ps of flat timing (run 049).
 - The slot memory wrapper's unit testbench (`rob_sram_tb`) no longer
   builds, since the wrapper took `rst_n` and `test_mode` ports that the
   testbench does not declare, and the two mutants of its shift gating no
@@ -368,6 +368,6 @@ Weaknesses found and left as they are:
   unless it starts from reset (Tools); the proof that CI runs
   starts from reset and passes. CI proves the layout of the flow's routed
   netlist; releases 1.4 and 1.5 are proved by sign-off's `equiv` check
-  (runs 044 and 046).
+  (runs 049 and 046).
 - `make bench` builds the testbench in Verilator in 15 to 30 minutes, most
   of it in one 17 MB C++ file. Sign-off's own build of it took minutes.
