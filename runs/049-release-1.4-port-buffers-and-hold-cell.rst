@@ -277,6 +277,10 @@ What was not run
 - The 1.35 GHz flow itself (``make final``) was not changed or run again;
   its layout is run 043's, which CI rebuilds.
 - Release 1.5 was not changed. Its port buffers lie where its flow put
-  them, and its model still reads ``ras0_credit`` 6.0 to 6.3 ps off flat
-  timing (run 046's views).
+  them (8 of them over 80 um from their pins, up to 89 um), and its model
+  still reads ``ras0_credit`` 6.0 to 6.3 ps off flat timing (run 046's
+  views). Its frozen check, which holds its ports, pins, pin order and
+  outline to release 1.4's DEF, ran alone against the new DEF (``signoff
+  run signoff/prx_1500.toml --only frozen``, 4 of 4 items passed); its
+  whole sign-off and release bars were not run again.
 - ``make signoff`` as one call from a clean clone.

@@ -368,3 +368,10 @@ the 1.35 GHz layout at DEF MD5 ``fbb3b961d76f``, as run 043 did.
      - 6 min 39 s
    * - Total
      - 10 min 8 s
+
+A clean clone of commit 92a6b18 (release 1.4's ECO of run 049, which CI
+does not run, and the documents of runs 049 and 050) ran ``.ci/run`` with
+``HOME`` unset on 2026-12-23 from 06:24 to 06:36, 12 min 9 s, while nothing
+else ran on the machine. Every step passed, and the flow rebuilt the
+1.35 GHz layout at DEF MD5 ``fbb3b961d76f``, as run 043 did; the shell's
+exit status was not captured.

@@ -46,7 +46,7 @@ PASS and the project's own scripts pass on it. The release bars
 (`--release`) then gave **SIGNOFF PASS, 30 checks passed** for both, every
 recorded figure within its bound (runs 050 and 048). `make signoff` as one
 call from a clean clone was not run for these layouts. CI passed on a clean
-clone of commit b988c94 in 10 minutes 8 seconds, and its flow rebuilt the
+clone of commit 92a6b18 in 12 minutes 9 seconds, and its flow rebuilt the
 1.35 GHz layout at the DEF MD5 of run 043 (the CI time record in Runs).
 
 Releases 1.0 to 1.3 are built from the RTL before the mends and are
